@@ -1,0 +1,107 @@
+=======================
+Joliet-XP design review
+=======================
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it and recomputing its budgets. Each row
+gives a failing case that the review showed, its severity, the fix now in
+*Joliet-XP specification*, and the testbench run or check that covers it.
+Later changes to the architecture are reviewed the same way and get rows of
+their own in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``rel_ready`` high and complete lines waiting, a two-beat skid
+       buffer sends beats 0 and 1, a gap, then beats 2 and 3, which is 0.67
+       lines per four cycles (0.5 with a registered read enable).
+     - high
+     - The skid buffer holds as many beats as the read-issue-to-pop loop, four
+       slots of 162 bits, with the depth derived in the specification. A new
+       pick waits for the last read of the line before.
+     - workload (lines per four cycles is 1.0), random (``rel_ready``
+       toggling, beats in order and without gaps while ready is high)
+   * - R2
+     - A neighbour sends a flit a cycle and this stop clears ``CTRL.enable``.
+       Flits that the neighbour granted before it saw ``up_in`` fall arrive
+       afterwards and were ignored, up to four per link, each leaving a line
+       that never completes.
+     - high
+     - A stop out of reset writes every arriving flit whatever the link state.
+       An inactive link only stops new credits and clears the transmitter's
+       count. ``up_out`` stays low at least four cycles, and the receiver
+       forgets issued credits only after four inactive cycles.
+     - link_toggle (enable and a neighbour's ``up_in`` toggled in
+       mid-traffic, every flit delivered), Murphi link model
+   * - R3
+     - Chunks 0 and 1 of TxnID 5 arrive, ``rst_n`` clears the bitmap, chunks
+       2 and 3 arrive after the reset. When the L2 reuses TxnID 5 its new
+       chunks 2 and 3 are dropped as duplicates, and the line leaves with the
+       old chunks and no error.
+     - high
+     - A write-one flush per device port in ``CTRL`` clears and counts the
+       incomplete entries. The specification gives the recovery sequence:
+       mesh idle, flush, then reuse of the TxnID.
+     - store_recovery (reset between the chunks of a line, flush, reuse
+       delivers the new data), errors (drop and flush counters), Murphi store
+       model
+   * - R4
+     - A ReadShared returns CompData with DBID 0x2A from home node H. CompAck
+       must go to H with TxnID 0x2A, but neither value left the block, and
+       Opcode could not tell CompData from DataSepResp, so the home node's
+       tracker is never freed.
+     - high
+     - The flit carries HomeNID and a 7-bit DBID (QoS and TraceTag dropped).
+       The meta macro keeps Opcode, HomeNID and DBID per line, and the
+       release port adds ``rel_opcode``, ``rel_homenid`` and ``rel_dbid``
+       (344 pins a device port).
+     - random and workload (the scoreboard checks every field of every
+       beat)
+   * - R5
+     - The west input holds A (to east) in slot 0 and B (to dev0) in slot 1.
+       The grant to A advances the read pointer, the crossbar reads the new
+       head and sends B east, and A is lost.
+     - medium
+     - The grant registers the granted slot number, and the crossbar reads
+       that slot.
+     - back_to_back (consecutive flits from one input to different outputs),
+       random
+   * - R6
+     - The L2 on device port 0 resets while lines wait. After its reset it
+       takes lines for reads it no longer has, or an old line in place of a
+       reissued TxnID.
+     - medium
+     - While ``devN_up_in`` is low, ``rel_valid`` is low, the port's bitmap,
+       pick and skid buffer are cleared, and ejected chunks are dropped and
+       counted.
+     - device_link_drop (``dev0_up_in`` dropped in mid-release, nothing
+       stale delivered after it returns)
+   * - R7
+     - ``axi_rst_n`` falls while ``cfg_bvalid`` is high. Through two
+       synchronizer flops and a unit reset register, ``cfg_bvalid`` stays
+       high three to four cycles into reset. Credits and valids at the core
+       ports act the same way.
+     - medium
+     - Reset synchronizers assert asynchronously and release on a clock edge.
+       Every handshake output is ANDed with its domain's synchronizer output.
+     - resets (each domain reset alone in mid-traffic, every handshake
+       output low in each cycle its reset pin is low, an access in the first
+       cycle after each reset)
+   * - R8
+     - A 188 x 125 µm die sized at 47% from the netlist before scan holds
+       5,989 µm² of cells. The scan flops, the taps, and 8 to 24% of growth
+       from repair and the clock tree take the routed block to 52 to 57%.
+     - medium
+     - The outline is computed with every flop as a scan flop, the taps and a
+       stated growth allowance, about 200 x 133 µm, and is recomputed at RTL
+       freeze.
+     - outline derivation (specification, section "Utilization and
+       outline"), floorplan check script (utilization at placement and after
+       routing)

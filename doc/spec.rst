@@ -1,0 +1,810 @@
+=========================
+Joliet-XP specification
+=========================
+
+Joliet-XP is the DAT-channel crosspoint of one stop in the compute die's 8x8
+data mesh. It moves 176-bit CHI DAT flits between four mesh links and two
+device ports, each of which connects one core's L2. Read data that leaves at a
+device port is gathered by TxnID into whole 64-byte lines in a staging store of
+nine SRAM macros, and each complete line is handed to the L2 as four beats.
+The block also carries two pipeline stages of the home nodes' 288-bit fill bus
+and an AXI4-Lite slave for its settings and error counters.
+
+The block is one flat level, ``joliet_xp``, in ASAP7 at 1.06 GHz. Every port,
+register and reset value that you see from outside is given in the companion
+document *Joliet-XP interface*. This document explains how the block works and
+derives its sizes.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Unit
+     - Instances
+     - Contents
+   * - Mesh input port
+     - ``u_in_n``, ``u_in_e``, ``u_in_s``, ``u_in_w``
+     - ``DEPTH``-slot FIFO, route compute on the pins, credit issue
+   * - Inject port
+     - ``u_inj0``, ``u_inj1``
+     - 2-slot FIFO, route compute, credit issue toward the L2
+   * - Allocator
+     - top level
+     - one rotating-priority arbiter per output, transmitter credit counters
+   * - Crossbar and output registers
+     - ``u_out_n`` to ``u_out_w``, ``u_eject0``, ``u_eject1``
+     - output multiplexers, one 176-bit register at each output's edge
+   * - Link control
+     - top level
+     - ``up_out`` timing, ``up_in`` register, active state per link
+   * - Staging store
+     - ``u_store0``, ``u_store1``
+     - nine ``staging_ram`` macros, arrival bitmap, release arbiter, skid
+       buffer
+   * - Fill bus stages
+     - ``u_fill1`` (north), ``u_fill2`` (south)
+     - 289 flops each, no reset
+   * - Configuration
+     - ``u_cfg``
+     - AXI4-Lite front end on ``axi_clk``, registers and counters on ``clk``
+   * - Reset synchronizers
+     - ``u_rst_core``, ``u_rst_axi``, ``u_rst_core_axi``
+     - two flops with asynchronous clear each
+
+Inputs are numbered N=0, E=1, S=2, W=3, I0=4, I1=5, and outputs N=0, E=1, S=2,
+W=3, D0=4, D1=5.
+
+
+Flit
+====
+
+A flit is 176 bits. The block reads TgtID for the route and, at a device port,
+TxnID, DataID and the fields that it stores. Every other bit is carried
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Bits
+     - Use in the block
+   * - Data
+     - [127:0]
+     - one 16-byte chunk of a line
+   * - TgtID
+     - [134:128]
+     - [134:132] y, [131:129] x, [128] device port
+   * - SrcID
+     - [141:135]
+     - carried
+   * - TxnID
+     - [148:142]
+     - staging store address at the requester
+   * - HomeNID
+     - [155:149]
+     - stored per line, delivered with every beat
+   * - DBID
+     - [162:156]
+     - stored per line, delivered with every beat
+   * - DataID
+     - [164:163]
+     - chunk number, selects the bank
+   * - Opcode
+     - [168:165]
+     - stored per line, delivered with every beat
+   * - Resp
+     - [171:169]
+     - stored per chunk
+   * - RespErr
+     - [173:172]
+     - stored per chunk
+   * - Poison
+     - [175:174]
+     - stored per chunk, bit 174 covers data [63:0] and bit 175 data [127:64]
+
+HomeNID and DBID are what the L2 needs to send CompAck to the home node, and
+Opcode tells CompData from DataSepResp. QoS and TraceTag are not carried.
+
+
+Router pipeline
+===============
+
+A flit takes three cycles from the ``rx`` pins of one side to the ``tx`` pins
+of another when nothing contends for its output. The requirement allows four.
+Each stage is a register stage of its own because the crossbar buses converge
+on the centre from four edges, and every stage is counted in the performance
+model, as *Partitioning a Coherent Mesh* argues in its section "Register slices
+don't insert themselves".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - buffer write
+     - The flit is on the ``rx`` pins. Its route is computed from the pins and
+       written into the buffer with it at the end of the cycle.
+   * - 1
+     - switch allocation
+     - Each output's arbiter grants one input whose head flit wants that
+       output, if the output holds a credit. The grant frees the slot,
+       registers the granted slot number, advances the read pointer and sets
+       the credit register toward the upstream sender.
+   * - 2
+     - crossbar
+     - The slot named by the registered slot number (not the new head) passes
+       through the output multiplexer into the output register at the
+       output's edge.
+   * - 3
+     - link
+     - The flit is on the ``tx`` pins, or, for D0 and D1, on the macro write
+       pins of the store.
+
+Buffers are FIFOs with a write and a read pointer, and only the head of each
+input takes part in allocation. An input therefore gets at most one grant a
+cycle, and one input can send on consecutive cycles because the grant advances
+the read pointer at once.
+
+Routing is YX. The block compares TgtID with the ``NODE`` register, where y
+grows to the north and x to the east.
+
+#. If the target y is greater than this stop's y, the flit goes north, and if
+   it is smaller, south.
+#. Otherwise, if the target x is greater, it goes east, and if smaller, west.
+#. Otherwise it ejects at device port TgtID[128].
+
+A route that YX forbids is illegal. These are the U-turns and the turns from X
+back to Y (an E or W input that wants N or S). An illegal flit is not written.
+It is counted in its input's route-error counter, and its credit is returned.
+
+.. list-table:: Legal paths (x = legal)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Input
+     - N out
+     - E out
+     - S out
+     - W out
+     - D0
+     - D1
+   * - N
+     -
+     - x
+     - x
+     - x
+     - x
+     - x
+   * - E
+     -
+     -
+     -
+     - x
+     - x
+     - x
+   * - S
+     - x
+     - x
+     -
+     - x
+     - x
+     - x
+   * - W
+     -
+     - x
+     -
+     -
+     - x
+     - x
+   * - I0, I1
+     - x
+     - x
+     - x
+     - x
+     - x
+     - x
+
+Each output has its own rotating-priority arbiter, in which the input granted
+last has the lowest priority next. *Joliet-XP interface*, section "Where
+requests meet", gives the exact order.
+
+
+Credit loop
+===========
+
+Every mesh link and every inject port uses credits. The receiver issues one
+pulse on its credit output for each slot it can take, and the sender counts the
+pulses and spends one for each flit.
+
+The receiver keeps ``S = occupancy + issued``, where ``issued`` counts credits
+given whose flits have not yet arrived. It sets its credit register when the
+link is active and either ``S`` is below its limit, a grant frees a slot, or an
+issued flit was dropped. The limit is the smaller of the input's
+``CREDIT_LIMIT`` field and its depth. ``issued`` falls by one whenever a flit
+arrives, whether it is written or dropped.
+
+The transmitter of each mesh output holds a 3-bit count. It may grant when the
+count is not zero or when the ``tx_credit`` pin is high in that cycle, because
+the pin reaches the allocator through one gate. The count then moves by
+``+tx_credit - grant``. The device outputs need no credit, because the store
+holds a slot for every TxnID.
+
+The loop is four cycles long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Sender
+     - Receiver
+   * - 1
+     - grant spends the credit
+     -
+   * - 2
+     - crossbar into the output register
+     -
+   * - 3
+     - flit on ``tx_flit``
+     - flit on ``rx_flit``, written at the end of the cycle
+   * - 4
+     -
+     - grant frees the slot and sets the credit register
+   * - 5
+     - pulse on ``tx_credit``, spent by a grant in the same cycle
+     - pulse on ``rx_credit``
+
+A credit is spent again four cycles after it was first spent, and an output
+can send at most one flit a cycle. With ``L`` credits a link therefore carries
+``min(1, L/4)`` flits a cycle, where ``L`` is the receiver's limit. At the
+reset limit ``L = DEPTH`` this is three flits per four cycles at depth 3 and one
+flit a cycle at depths 4 and 5. Because depth 3 loses a quarter of the link
+rate, the choice is between 4 and 5 (see Sizes). The rate holds when the
+receiver grants each flit in the cycle after it is written. Contention at the
+receiver lengthens the loop, and a fifth slot absorbs one such cycle.
+
+An inject port has two slots. Count its loop ``T`` from a flit on the
+``inj_flit`` pins to the next flit sent with the same credit. The stop grants
+in the next cycle and its credit is on ``inj_credit`` one cycle later, so ``T``
+is two cycles when the L2 launches a flit in the cycle its credit arrives, and
+one more for each cycle the L2 takes. An inject port carries ``min(1, 2/T)``
+flits a cycle, one a cycle at ``T = 2``.
+
+
+Links
+=====
+
+Each mesh link and each device link has a pair of ``up`` wires. A stop drives
+``up_out`` high while its core domain is out of reset and ``CTRL.enable`` is
+set. Once ``up_out`` falls it stays low for at least four cycles. The stop
+registers ``up_in`` on entry, and a link direction is active while ``up_out``
+and the registered ``up_in`` are both high.
+
+While a link is inactive, the transmitter holds its credit count at 0, ignores
+``tx_credit`` and grants nothing to that output. Flits already granted still
+leave on the pins. The receiver issues no credit but still writes every flit
+that arrives while its core domain is out of reset, because the sender held a
+credit for a free slot. After four consecutive inactive cycles the receiver
+sets ``issued`` to 0. When the link is active again it issues a credit for each
+empty slot up to its limit, one a cycle.
+
+The four-cycle rule follows from the pipeline. When this stop's ``up_out``
+falls in cycle c, the neighbour registers it at the end of c and grants nothing
+from c+1. A flit that it granted in c reaches this stop's pins in c+2, the
+third inactive cycle here. Forgetting the issued credits at the end of the
+fourth inactive cycle is therefore safe, and holding ``up_out`` low for four
+cycles makes the neighbour see the same four cycles.
+
+What each end does when the other changes state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event at the far end
+     - What this stop does
+   * - ``CTRL.enable`` cleared
+     - Sees ``up_in`` low a cycle later. Stops granting to that output and
+       clears its count. Writes the flits that the far end granted before its
+       side of the link became inactive. Forgets issued credits after four
+       inactive cycles.
+   * - Core reset
+     - As above. Flits that this stop sent in the last cycles before it saw
+       ``up_in`` fall arrive at a stop in reset and are lost, as are the flits
+       buffered there.
+   * - ``up_out`` rises again
+     - The link becomes active once this stop's ``up_out`` is also high. The
+       count starts at 0 and fills from the far end's credits. This stop
+       issues credits for its empty slots.
+
+Only flits buffered at, or in flight to, a stop whose core domain is in reset
+are lost. A link drop without a reset loses nothing on the mesh links.
+
+A device link follows the same rules and also governs its store. While the
+registered ``devN_up_in`` is low, ``devN_rel_valid`` is low, the port's bitmap,
+pick and skid buffer are held clear, and chunks ejected to it are dropped and
+counted. The inject port of that device issues no credit while its link is
+inactive. The store looks at ``devN_up_in`` alone, so with this stop's
+``CTRL.enable`` cleared and ``devN_up_in`` high, ejected chunks are still stored
+and complete lines keep leaving. Only the inject port stops, because its link is
+inactive and it issues no credit.
+
+
+Staging store and release
+=========================
+
+Each device port has a store of 128 entries, one per TxnID. Chunk k of a line
+(DataID k) lives in bank k. Each bank is two ``fakeregfile_128x64`` macros,
+one for data bits [63:0] and one for [127:64], and a ninth macro holds the
+meta word. Every macro sits behind the ``staging_ram`` wrapper.
+
+.. list-table:: Meta word
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - [7k+6:7k], k = 0 to 3
+     - {poison [1:0], resperr [1:0], resp [2:0]} of chunk k, resp in the low
+       bits
+   * - [31:28]
+     - Opcode
+   * - [38:32]
+     - HomeNID
+   * - [45:39]
+     - DBID
+   * - [63:46]
+     - unused, never written (mask 0)
+
+Every chunk writes its own 7-bit field and the 18 per-line bits under the bit
+mask. Every chunk of a line carries the same per-line values, and if they
+differ the last chunk written wins.
+
+Ejection
+--------
+
+An ejected flit is loaded into the device output register in cycle 2. In
+cycle 3 the register drives the write pins of bank DataID (address TxnID) and
+of the meta macro, and the chunk's bit in the arrival bitmap (128 x 4 flops) is
+set at the end of that cycle. An entry with all four bits set is complete.
+
+A chunk is dropped, and counted in the port's drop counter, instead of being
+written in three cases:
+
+* its bitmap bit is already set (a duplicate),
+* its TxnID is the line being read out, from the pick until its last read is
+  issued,
+* the device link is inactive.
+
+.. (to be filled: whether a chunk written in the same cycle as the last read of its TxnID is dropped or starts a new entry)
+
+Release
+-------
+
+A rotating-priority arbiter over the 128 complete entries picks the next line
+and clears its bitmap entry at the pick. After picking TxnID j, it searches
+from j+1. The arbiter may take two pipeline stages, since a pick is needed only
+every fourth cycle. The pick is registered before it drives the read address
+of the nine macros. Beat k reads bank k, and the meta macro at the same
+address, in consecutive cycles. A new pick waits until the last read of the
+line before it has been issued. For one line every four cycles the next pick
+must be loaded no later than the edge that issues that last read.
+
+.. (to be filled: cycles from the fourth chunk on the rx pins to beat 0 on the rel pins, and whether the arbiter takes one or two stages)
+
+The read data lands in a skid buffer in front of the ``rel_`` port. Because
+reads are issued only into free skid slots, ``rel_ready`` drives only
+registers. Beats leave in order 0 to 3, without gaps or interleaving while
+``rel_ready`` is high.
+
+Skid buffer depth
+-----------------
+
+A skid slot is held from the read issue until its pop is seen. A read issued
+in cycle t gives data in t+1 (the macro's output is registered), which is
+written into the skid buffer at the end of t+1 and is on the ``rel_`` pins in
+t+2. A pop at the end of t+2 is seen by the free count in t+3, so a slot is
+held for three cycles when the read enable comes straight from the registered
+free count, and for four when the read enable is itself registered.
+
+With ``N`` slots and a loop of ``L`` cycles the port moves ``min(1, N/L)`` beats
+a cycle. Two slots give two beats in three cycles (beats 0 and 1, a gap, beats
+2 and 3), which is 0.67 lines per four cycles, or 0.5 with a registered enable.
+One line per four cycles needs ``N >= L``. The skid buffer has four slots,
+which covers both forms of the read enable. Each slot holds one 162-bit beat
+(data 128, TxnID 7, beat 2, Resp 3, RespErr 2, Poison 2, Opcode 4, HomeNID 7,
+DBID 7).
+
+.. (to be filled: whether the read enable is registered, giving a loop of three or four cycles)
+
+Whole lines
+-----------
+
+Every read whose data ejects at a device port must return a whole line as four
+flits with DataID 0, 1, 2 and 3, each once. This is a rule of the port for the
+senders and the L2. A line with a missing chunk never completes and stays in
+the store until a flush, and a line with a repeated chunk loses the repeat.
+The L2 may have at most one read outstanding per TxnID on each port.
+
+Flush and recovery
+------------------
+
+Chunks lost to a reset or a link drop leave incomplete entries. If the L2
+reused such a TxnID, chunks of the new line that find their bits already set
+would be dropped as duplicates, and the line would leave with stale chunks and
+no error. Each device port therefore has a flush bit in ``CTRL``. Writing 1
+clears, in one cycle, every entry with some but not all of its bits set, and
+adds the number cleared to the port's flush counter. Complete entries and the
+line being read are not touched.
+
+.. (to be filled: the clk cycle, counted from the write, in which the flush clears the bitmap and the flush counter changes)
+
+After a core reset of this stop, a drop of a device link, or a reset or enable
+change at any stop that may have lost flits toward this port, recover as
+follows.
+
+#. Keep the mesh idle toward the port until no chunk of a TxnID that was
+   outstanding can still arrive. This is the system's job, for example by
+   waiting until every home node has answered or timed out.
+#. After a core reset, write ``NODE`` (and ``CREDIT_LIMIT`` if you do not use
+   the reset values) before setting ``CTRL.enable``. ``enable`` resets to 0, so
+   every ``up_out`` stays low and no credit is issued until then, and no flit
+   can be routed with the reset value of ``NODE``.
+#. Write ``CTRL`` with the port's flush bit and ``enable`` set. A write always
+   sets the whole word, so a flush written without ``enable`` also takes the
+   links down.
+#. Read the flush and drop counters if you need to know what was lost.
+#. Only then may the L2 reuse a TxnID that was outstanding.
+
+A flush written while chunks are still arriving can clear an entry that would
+have completed, and a chunk that arrives after the flush for an old TxnID
+starts a new partial entry. Both are avoided by step 1.
+
+
+Fill bus
+========
+
+The fill bus has no function in this block. Stage 1 (``u_fill1``), near the
+north edge, and stage 2 (``u_fill2``), near the south edge, each hold 289 flops
+(valid and 288 data bits). ``fill_out_valid`` equals ``fill_in_valid`` two
+cycles earlier, and ``fill_out_data`` equals ``fill_in_data`` two cycles
+earlier whenever ``fill_out_valid`` is high. A reset of this stop never drops
+a fill, because the stages have no reset. The valid flops are not gated, and
+the data flops of each stage are clock-gated by the valid going into it.
+
+
+Configuration
+=============
+
+The AXI4-Lite front end runs on ``axi_clk`` and is reset by ``axi_rst_n``. The
+registers and counters run on ``clk`` and are reset by ``rst_n``, because route
+compute and credit issue read them every cycle. Requests and responses cross
+as timed paths with no synchronizer, because the two clocks are synchronous
+with rising edges aligned. The core domain sees each request for two ``clk``
+cycles and acts on it exactly once. The register map, reset values and the
+outcome of every access are in *Joliet-XP interface*, section "Registers".
+
+
+Clocks, modes, scan and clock gating
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 0.943 ns, ``axi_clk`` 1.886 ns, rising edges aligned
+     - ``scan_en`` held at 0
+   * - ``shift``
+     - ``clk`` and ``axi_clk`` 10 ns
+     - ``scan_en`` held at 1
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes.
+``axi_clk`` is divided from ``clk`` outside the block and arrives on its own
+pin. The macros' ``wclk`` and ``rclk`` are both ``clk``. Their 50 ps hold at
+every corner is met by clocking the macros early, not by rows of hold buffers.
+
+Scan is full mux-D scan on 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).
+The ports stand in the RTL from the start with ``scan_out`` tied to 0. The
+flops are swapped to ``SDFH*`` cells after the floorplan and stitched by
+location after the first global placement. The ``axi_clk`` flops have chains of
+their own. The reset synchronizers are not scanned, and no chain ends on a
+synchronizer's first stage.
+
+.. (to be filled: which chains serve the axi_clk domain, and the chain lengths after stitching)
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
+with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
+Every buffer slot, output register, store stage, fill stage and register group
+is gated.
+
+
+Resets
+======
+
+``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each is synchronized
+in its own domain by two flops with an asynchronous clear, so it asserts at
+once and releases on a clock edge. The front end also synchronizes ``rst_n`` on
+``axi_clk`` to know when the core domain is in reset. Each unit registers its
+domain's synchronized reset once more and resets synchronously from that copy,
+so that no reset net fans out to thousands of flops.
+
+Every handshake output (``rx_credit``, ``tx_valid``, ``up_out``,
+``inj_credit``, ``rel_valid``, ``cfg_awready``, ``cfg_wready``,
+``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid``) is ANDed with its domain's
+synchronizer output. It is therefore low from the cycle its reset pin falls, and
+no port offers or accepts a transfer while the logic behind it is in reset.
+The fill bus has no reset and is exempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Resets the router, the links, both stores' bitmaps, picks and skid
+       buffers, and every register and counter. Buffered flits and flits in
+       flight to this stop are lost. The macros keep their contents, but no
+       entry is valid. Every neighbour and both L2s see ``up_in`` fall. The
+       front end accepts no new request, and a request that it has already
+       accepted completes with SLVERR. The fill bus runs on.
+   * - ``axi_rst_n`` alone
+     - Resets only the front end. Registers, counters, links and traffic are
+       untouched. A request in progress is abandoned with no response.
+   * - both
+     - Both of the above.
+
+After ``rst_n`` rises the units leave reset a fixed number of cycles later,
+``up_out`` rises when it has been low for at least four cycles, and the front
+end accepts requests once it sees the core domain out of reset. The cycle
+counts are in *Joliet-XP interface*, section "Resets and the first cycle
+after". ``CTRL.enable`` resets to 0, so the links stay down until you have
+written ``NODE`` and set ``enable``, as the recovery sequence above gives.
+
+
+Floorplan
+=========
+
+The die is a rectangle of about 200 x 133 µm, 3:2, with the long sides north
+and south. Each store is a 3 x 3 array of macros against its device port's
+edge, at full height. The D0 store is on the east edge with its macros in R0,
+so their pins face west toward the centre. The D1 store is on the west edge
+mirrored (MY), with its pins facing east. The centre between the stores holds
+the router.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Contents
+   * - centre
+     - crossbar output multiplexers and the allocator
+   * - top centre, east of middle
+     - north input buffer and output register, under the ``mesh_n_`` pins
+   * - bottom centre
+     - south input buffer and output register
+   * - east side of centre, north half
+     - east input buffer and output register, with the pins over the D0 store
+   * - west side of centre, middle
+     - west input buffer and output register, with the pins over the D1 store
+   * - inner edge of the D0 store, south
+     - dev0 inject buffer, eject register and skid buffer
+   * - inner edge of the D1 store, north-west corner
+     - dev1 inject buffer, eject register and skid buffer, placed to serve
+       both the base pins and the pins after the ECO
+   * - vertical lane east of centre
+     - fill stage 1 at the top and stage 2 at the bottom, with their wires on
+       M5 and M7 across the east-west crossbar buses
+   * - south-west of centre
+     - configuration front end and registers
+
+The north edge keeps its west half free for device port 1 after the ECO, so
+``mesh_n_`` and ``fill_in_`` share the east part of the centre's top edge.
+The pin sides of every port are listed in *Joliet-XP interface*.
+
+Macro array
+-----------
+
+A ``fakeregfile_128x64`` is 8.36 x 33.6 µm with all 212 signal pins on M4
+along one long side. Its M1 to M4 are blocked, and wires cross it on M5
+and above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - macro area, 18 x 8.36 x 33.6 µm
+     - 5,056 µm²
+   * - store height, three macro rows
+     - 100.8 µm of 133 µm
+   * - left for two row gaps and the top and bottom margins
+     - about 32 µm
+   * - store width, three columns and two pin channels of about 5 µm
+     - about 35 µm
+   * - centre width between the stores
+     - about 126 µm
+
+The channels between macro columns carry the macros' own pins. The east and
+west ports' wires cross the stores on M6, the only horizontal signal layer over
+a macro. A macro row offers 525 M6 tracks (64 nm pitch), and the back two
+columns' pins with the port's wires fill 80 to 125% of them, so the gaps
+between macro rows carry the rest on M2, M4 and M6.
+
+Utilization and outline
+-----------------------
+
+Utilization is the placed area of cells and macros over the core area, and the
+target is 47%. The outline is sized with every flop counted as a scan flop,
+with the taps, and with an allowance for the growth from repair and the clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - standard cells, 47,000 planned at 0.127 µm² average
+     - 5,990 µm²
+   * - scan swap, 8,350 flops x 0.073 µm² (SDFHx1 over DFFHQNx1)
+     - 609 µm²
+   * - tap and end cells, about 494 rows x 10 x 0.029 µm²
+     - 150 µm²
+   * - subtotal
+     - 6,749 µm²
+   * - growth from repair and the clock tree, 10%
+     - 675 µm²
+   * - macros
+     - 5,056 µm²
+   * - total
+     - 12,480 µm²
+   * - core area at 47%
+     - 26,550 µm², 200 x 133 µm at 3:2
+
+Repair and the clock tree grow an ASAP7 block by 8 to 24%. At 24% the same
+outline reads 50%. The floorplan check therefore reports utilization at
+placement and after routing, and the outline is recomputed from the real
+synthesized area at RTL freeze, when it joins the limits.
+
+.. (to be filled: synthesized cell area and flop count at first synthesis, the growth measured after routing, and the resulting outline)
+
+Power
+-----
+
+The grid has M1/M2 rails, straps over the macros' M4 supply pins and a mesh up
+to M9, fed at the tile's bump pitch. Static IR drop must stay within 3% per
+rail (19 mV at 0.63 V), with 3 mW for each SRAM. The 54 mW of the 18 macros sits
+in the two macro arrays at about 7.6 W/mm² (27 mW over 35 x 100.8 µm), the
+first place to look for drop.
+
+
+Timing budget
+=============
+
+The port budgets are in *Joliet-XP interface*. Inside the block these paths
+set the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Path
+     - Cycle
+     - Note
+   * - ``rx`` pins to route compute to buffer slot
+     - 943 ps
+     - buffer placed close to its pins
+   * - ``tx_credit`` pin to allocator to grant, read pointer and credit
+       register
+     - 943 ps
+     - the tightest port path, one gate from the pin
+   * - head routes to allocator to grant and read pointer
+     - 943 ps
+     - across the centre
+   * - buffer slot to output multiplexer to output register
+     - 943 ps
+     - up to 190 µm, west input to east output
+   * - release pick to the read address of nine macros
+     - 943 ps
+     - 50 ps setup, 10% derate
+   * - macro read data to skid buffer
+     - 943 ps
+     - 218 ps clock to data, 10% derate
+   * - eject register to macro write pins
+     - 943 ps
+     - each data bit to four macros
+
+The macro figures come from a typical-only timing view and are estimates. The
+``tx_credit`` path at the ECO's 515 ps mesh budget reaches the farthest input's
+read pointer only with fast cells or with the allocator placed between the
+inputs. Check it at placement with a 515 ps what-if.
+
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Flops
+     - Cells, hand estimate
+   * - four mesh input ports
+     - 2,930
+     - 5,600
+   * - two inject ports
+     - 750
+     - 1,200
+   * - allocator and credit logic
+     - 300
+     - 600
+   * - crossbar and six output registers
+     - 1,060
+     - 4,900
+   * - two staging stores and release
+     - 2,480
+     - 9,200
+   * - fill bus
+     - 580
+     - 600
+   * - configuration
+     - 250
+     - 1,000
+   * - buffers, clock gates, resets
+     -
+     - 5,500
+
+The hand count is about 29,000 cells, and ASAP7's small cells usually give
+more. Buffer depth moves the size most. Each extra slot adds 704 flops over the
+four mesh inputs. ``DEPTH`` is set to 4 or 5, whichever comes nearest 47,000
+cells at first synthesis. If the design is still far from 47,000, the planned
+size is corrected rather than the design padded or cut.
+
+**Cell count at first synthesis.** ``DEPTH`` = (set at first synthesis), cells
+= (set at first synthesis).
+
+.. (to be filled: DEPTH chosen, synthesized cell count, and the corrected planned size if any)
+
+
+ECO
+===
+
+After netlist freeze the ``dev1_`` pins move, in the same order, to the west
+half of the north edge, and the mesh budgets rise to 515 ps. The ECO is a
+script on the routed base. It moves the pins, moves or resizes the cells at the
+port, adds buffers and reroutes the touched nets. It adds no flop and no logic,
+leaves the clock tree as built, changes at most 4% of instances, and is proved
+equivalent to the frozen RTL. Because the ECO may not change logic, every mesh
+port path is checked at 515 ps before the netlist freezes.
+
+
+Protocol models
+===============
+
+The link protocol and the store's arrival and release pipeline are
+model-checked in Murphi at the smallest size at which requests collide. The
+link model treats any message that a state does not expect as an error. The
+store model follows the pipeline cycle by cycle, with its tables and only the
+stalls and bypasses stated above. Both check ownership, data, order and
+deadlock, and ``make model`` runs them.
+
+Findings
+--------
+
+.. (to be filled: what the models found, what their writer had to decide, what each model leaves out, and the test made from each counterexample)
