@@ -1,0 +1,108 @@
+# Joliet-XP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+BUILD ?= build
+include tools/tools.mk
+
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# Layout flow
+FLOW := $(BUILD)/flow
+NETLIST := $(BUILD)/synth/joliet_xp.v
+FLOW_SDC := constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/utilization.tcl
+MESH_BUDGETS := 425 515
+
+export FLOW_BUILD := $(FLOW)
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_SDC
+
+# Run one stage of the flow, keeping its log and printing its summary lines
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	$(3) $(PNR) -exit flow/$(1).tcl > $(FLOW)/logs/$(1)$(2).log 2>&1 \
+		|| { tail -n 40 $(FLOW)/logs/$(1)$(2).log; echo "flow: $(1) failed, log in $(FLOW)/logs/$(1)$(2).log"; exit 1; }; \
+	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks)' $(FLOW)/logs/$(1)$(2).log || true; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1)$(2) $$seconds s" >> $(FLOW)/logs/times.txt; \
+	echo "flow: $(1)$(2) done in $$seconds s"
+endef
+
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow
+
+synth: $(NETLIST)
+
+$(FLOW)/1_floorplan.odb: $(NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,floorplan)
+
+$(FLOW)/2_pdn.odb: $(FLOW)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,pdn)
+
+$(FLOW)/3_scan_swap.odb: $(FLOW)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call run_stage,scan_swap)
+
+$(FLOW)/4_global_place.odb: $(FLOW)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(call run_stage,global_place)
+
+$(FLOW)/5_scan_stitch.odb: $(FLOW)/4_global_place.odb flow/scan_stitch.tcl flow/clock_trace.tcl $(FLOW_COMMON)
+	$(call run_stage,scan_stitch)
+
+$(FLOW)/6_place.odb: $(FLOW)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(call run_stage,detail_place)
+
+$(FLOW)/6_place.def: $(FLOW)/6_place.odb
+
+$(FLOW)/reports/timing_%.rpt: $(FLOW)/6_place.odb flow/report_timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+	$(call run_stage,report_timing,_$*,MESH_BUDGET_PS=$*)
+
+floorplan: $(FLOW)/1_floorplan.odb
+
+pdn: $(FLOW)/2_pdn.odb
+
+place: $(foreach budget,$(MESH_BUDGETS),$(FLOW)/reports/timing_$(budget).rpt)
+
+# Checks of the flow through global placement
+$(FLOW)/ci_checks.ok: $(FLOW)/5_scan_stitch.odb flow/ci_checks.tcl $(FLOW_COMMON)
+	$(call run_stage,ci_checks)
+	@touch $@
+
+ci-flow: $(FLOW)/ci_checks.ok
+
+# Floorplan and scan targets on the placed block
+check-floorplan: $(FLOW)/6_place.def scripts/check_floorplan.tcl
+	@echo "check-floorplan: $<"
+	@CHECK_DEF=$< $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -vE '^(read |\[INFO ODB)'
+
+# The check must fail on settings that break the targets
+check-floorplan-wrong: $(FLOW)/6_place.def scripts/check_floorplan.tcl tests/cases/floorplan_wrong_settings.tcl
+	@echo "check-floorplan-wrong: expecting failures from tests/cases/floorplan_wrong_settings.tcl"
+	@mkdir -p $(FLOW)/logs
+	@if CHECK_DEF=$< FLOW_SETTINGS=tests/cases/floorplan_wrong_settings.tcl \
+		$(PNR) -exit scripts/check_floorplan.tcl > $(FLOW)/logs/check_floorplan_wrong.log 2>&1; then \
+		echo "check-floorplan-wrong: the check passed wrong settings"; exit 1; fi
+	@grep -E '^check ' $(FLOW)/logs/check_floorplan_wrong.log
+	@for name in settings-orientation settings-layers settings-chains; do \
+		grep -q "^check $$name: FAIL" $(FLOW)/logs/check_floorplan_wrong.log \
+			|| { echo "check-floorplan-wrong: $$name did not fail"; exit 1; }; \
+	done
+	@echo "check-floorplan-wrong: the check failed as expected"
+
+# Placed layout picture
+$(FLOW)/joliet_xp_placed.png: $(FLOW)/6_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+picture: $(FLOW)/joliet_xp_placed.png
+
+# Constraints and taps of the placed block
+early: $(FLOW)/6_place.def
+	$(SIGNOFF) run signoff/joliet_xp.toml --early $<
+
+clean-flow:
+	rm -rf $(FLOW)

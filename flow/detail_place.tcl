@@ -1,0 +1,29 @@
+# Detailed placement and repair
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage 5_scan_stitch
+set block [ord::get_db_block]
+
+# Repair slew, load and fanout
+# This also builds the buffer tree of scan_en, which reaches every flop.
+estimate_parasitics -placement
+repair_design
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [expr {[llength [$scan_enable getITerms]]}]
+puts "repair: scan_en now drives $loads pins directly"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check that every cell sits on the rails
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_utilization place
+save_stage 6_place
+write_def $build_dir/6_place.def
+write_verilog $build_dir/6_place.v

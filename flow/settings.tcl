@@ -1,0 +1,65 @@
+# Flow settings
+
+# Design and kit
+set design_name joliet_xp
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set site_name asap7sc7p5t
+set thread_count 4
+
+# Floorplan
+# The outline is fixed at RTL freeze, so it is set here and not derived from the netlist.
+set die_width 200.016
+set die_height 133.110
+set core_margin 2.160
+set util_target 47.0
+set util_tolerance 4.0
+set growth_allowance 0.12
+
+# Staging stores
+set macro_channel 6.480
+set macro_halo_x 3.240
+set macro_halo_y 1.080
+set macro_row_grid 2.160
+set store0_orient R0
+set store1_orient MY
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_corner_avoidance 2.0
+
+# Power grid
+set pdn_pin_layer M9
+set pdn_macro_halo 1.0
+
+# Routing layers
+set signal_min_layer M2
+set signal_max_layer M7
+set clock_min_layer M4
+set clock_max_layer M7
+
+# Scan
+set scan_chain_count 16
+set scan_flop_pattern {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$}
+set scan_exclude_pattern {u_rst_}
+
+# Placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Timing report
+set mesh_budget_variable MESH_BUDGET_PS
+set mesh_budgets {425 515}
+set report_path_count 10
