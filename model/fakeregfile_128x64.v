@@ -1,0 +1,42 @@
+// Register file model, 128 x 64
+
+module fakeregfile_128x64 (
+  wclk,
+  rclk,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in,
+  ren_in,
+  raddr_in,
+  rdata_out
+);
+
+  input         wclk;
+  input         rclk;
+  input         wen_in;
+  input  [6:0]  waddr_in;
+  input  [63:0] wdata_in;
+  input  [63:0] wmask_in;
+  input         ren_in;
+  input  [6:0]  raddr_in;
+  output [63:0] rdata_out;
+
+  reg [63:0] mem [0:127];
+  reg [63:0] rdata_out;
+
+  // Write the masked bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read the old word on a write to the same address
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
