@@ -1,0 +1,51 @@
+# Tool commands and the synthesis rules
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQCHECK ?= eqcheck
+
+BUILD       ?= build
+RTL_SOURCES ?= $(wildcard rtl/*.sv)
+
+# Build the mesh port logic for the ECO's 515 ps, because the ECO may not change logic.
+# Sign-off and the layout keep the constraints' own default of 425 ps.
+SYNTH_MESH_BUDGET_PS ?= 515
+
+# Equivalence job: $(EQCHECK_JOB) NETLIST WORK_DIR [DEPTH|-] [scan]
+EQCHECK_JOB = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) bash tools/eqcheck.sh
+
+SYNTH_INPUTS = $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl
+
+# Synthesize into folder $(1), with DEPTH $(2) or else as the RTL sets it
+define synthesize
+	@mkdir -p $(1)
+	@echo "synthesis: DEPTH $(or $(2),from the RTL), mesh budget $(SYNTH_MESH_BUDGET_PS) ps, log in $(1)/synth.log"
+	@MESH_BUDGET_PS=$(SYNTH_MESH_BUDGET_PS) $(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
+		|| { tail -n 30 $(1)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)|FLOW-04[0-6]' $(1)/synth.log || true
+endef
+
+$(BUILD)/synth/joliet_xp.v: $(SYNTH_INPUTS)
+	$(call synthesize,$(BUILD)/synth,)
+
+$(BUILD)/synth_depth5/joliet_xp.v: $(SYNTH_INPUTS)
+	$(call synthesize,$(BUILD)/synth_depth5,5)
+
+.PHONY: synth-depth5 eqcheck-synth eqcheck-synth-depth5
+
+synth-depth5: $(BUILD)/synth_depth5/joliet_xp.v
+
+eqcheck-synth: $(BUILD)/synth/joliet_xp.v
+	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/synth -
+
+eqcheck-synth-depth5: $(BUILD)/synth_depth5/joliet_xp.v
+	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/synth_depth5 5
+
+# Placed netlist with stitched scan chains, the last netlist of the flow in CI
+EQCHECK_FLOW_NETLIST ?= $(BUILD)/flow/5_scan_stitch.v
+
+.PHONY: eqcheck-flow
+
+eqcheck-flow: $(BUILD)/flow/5_scan_stitch.odb
+	$(EQCHECK_JOB) $(EQCHECK_FLOW_NETLIST) $(BUILD)/eqcheck/flow - scan
