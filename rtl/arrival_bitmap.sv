@@ -39,7 +39,10 @@ module arrival_bitmap (
   end
 
   // Look up the ejected chunk
-  assign chunk_present = bits[eject_txnid][eject_dataid];
+  logic [3:0] entry_bits;
+
+  assign entry_bits = bits[eject_txnid];
+  assign chunk_present = entry_bits[eject_dataid];
 
   // Apply flush and arrival
   // The set skips the lookup, and a duplicate only sets its bit again. An entry cleared
@@ -82,30 +85,14 @@ module arrival_bitmap (
     end
   end
 
-  assign changed = |group_enable;
-
-  // Count incomplete entries of each group ahead of the flush
-  // The count is taken before the pick because a picked entry goes from complete to
-  // empty, and neither state counts.
-  logic [GROUPS-1:0][3:0] next_group_count;
-  logic [GROUPS-1:0][3:0] group_count;
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      next_group_count[g] = '0;
-      for (int e = 0; e < GROUP_SIZE; e++) begin
-        logic [3:0] entry_bits;
-        entry_bits = kept_bits[g*GROUP_SIZE+e];
-        next_group_count[g] = next_group_count[g] + 4'(|entry_bits & ~&entry_bits);
-      end
-    end
-  end
+  // Flag a change to the complete entries
+  // A flush never touches a complete entry, so only a set, a pick or a clear count.
+  assign changed = set_valid | pick_valid | clear;
 
   // Store one group of eight entries per clock gate
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     logic group_clock;
     logic [GROUP_SIZE-1:0][3:0] group_bits;
-    logic [3:0] count;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -117,42 +104,61 @@ module arrival_bitmap (
     always_ff @(posedge group_clock) begin
       if (clear) begin
         group_bits <= '0;
-        count <= '0;
       end else begin
         group_bits <= next_bits[g*GROUP_SIZE +: GROUP_SIZE];
-        count <= next_group_count[g];
       end
     end
 
     assign bits[g*GROUP_SIZE +: GROUP_SIZE] = group_bits;
-    assign group_count[g] = count;
   end
 
-  // Add the group counts as a tree
-  logic [7:0][4:0] pair_count;
-  logic [3:0][5:0] quad_count;
-  logic [1:0][6:0] half_count;
-  logic [7:0] total_count;
+  // Note whether the set opens or completes an incomplete entry
+  // A set under a flush always leaves a new entry of one chunk, because the flush
+  // clears the incomplete entry that it lands in.
+  logic written;
+  logic [3:0] written_bits;
+  logic opens;
+  logic closes;
+  logic opened;
+  logic closed;
 
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      pair_count[p] = 5'(group_count[2*p]) + 5'(group_count[2*p+1]);
+  assign written = set_valid & ~chunk_present;
+  assign written_bits = entry_bits | (4'b0001 << eject_dataid);
+  assign opens = written & (flush | entry_bits == 4'b0000);
+  assign closes = written & ~flush & (written_bits == 4'b1111);
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      opened <= 1'b0;
+      closed <= 1'b0;
+    end else begin
+      opened <= opens;
+      closed <= closes;
     end
-    for (int q = 0; q < 4; q++) begin
-      quad_count[q] = 6'(pair_count[2*q]) + 6'(pair_count[2*q+1]);
+  end
+
+  // Count the incomplete entries
+  // The register lags the bitmap by the registered events, so the count of the bitmap
+  // as it stands adds them back.
+  logic [7:0] incomplete_count;
+  logic [7:0] current_count;
+
+  assign current_count = incomplete_count + 8'(opened) - 8'(closed);
+
+  always_ff @(posedge clk) begin
+    if (clear || flush) begin
+      incomplete_count <= '0;
+    end else begin
+      incomplete_count <= current_count;
     end
-    for (int h = 0; h < 2; h++) begin
-      half_count[h] = 7'(quad_count[2*h]) + 7'(quad_count[2*h+1]);
-    end
-    total_count = 8'(half_count[0]) + 8'(half_count[1]);
   end
 
   // Report the flush one cycle later
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       flushed_count <= '0;
-    end else if (flush) begin
-      flushed_count <= total_count;
+    end else if (flush && !clear) begin
+      flushed_count <= current_count;
     end else begin
       flushed_count <= '0;
     end

@@ -60,6 +60,7 @@ module dev_store
   // Declare the read state
   logic read_busy;
   logic [6:0] read_txnid;
+  logic [6:0] busy_txnid;
   logic [1:0] read_beat;
   logic slot_free;
   logic issue;
@@ -74,7 +75,7 @@ module dev_store
   logic arrival;
   logic accept;
 
-  assign busy_hit = read_busy & (eject_txnid == read_txnid);
+  assign busy_hit = read_busy & (eject_txnid == busy_txnid);
   assign arrival = eject_valid & link_up & ~busy_hit;
   assign accept = arrival & ~chunk_present;
 
@@ -86,29 +87,64 @@ module dev_store
     end
   end
 
-  // Drive the write pins
-  logic [3:0] bank_wen;
-  logic [63:0] meta_wdata;
-  logic [63:0] meta_wmask;
+  // Register the macro write for the next cycle
+  // The write pins come straight from these flops. A chunk lands one edge after its
+  // bitmap bit is set, and the pick makes the first read of a line sample at least four
+  // edges after the bit of its last chunk.
+  logic write_clock;
+  logic [3:0] write_bank;
+  logic write_meta;
+  logic [6:0] write_txnid;
+  logic [127:0] write_data;
+  logic [META_CHUNK_W-1:0] write_chunk_meta;
+  logic [3:0] write_opcode;
+  logic [6:0] write_homenid;
+  logic [6:0] write_dbid;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      bank_wen[k] = accept & (eject_dataid == 2'(k));
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      write_bank <= '0;
+      write_meta <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        write_bank[k] <= accept & (eject_dataid == 2'(k));
+      end
+      write_meta <= accept;
     end
   end
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_txnid <= eject_txnid;
+    write_data <= eject_flit[127:0];
+    write_chunk_meta <= eject_chunk_meta;
+    write_opcode <= eject_opcode;
+    write_homenid <= eject_homenid;
+    write_dbid <= eject_dbid;
+  end
+
+  // Lay out the meta word
+  // The bank enables double as the chunk field mask, since exactly one is set with the
+  // meta enable.
+  logic [63:0] meta_wdata;
+  logic [63:0] meta_wmask;
 
   always_comb begin
     meta_wdata = '0;
     meta_wmask = '0;
     for (int k = 0; k < 4; k++) begin
-      meta_wdata[k*META_CHUNK_W +: META_CHUNK_W] = eject_chunk_meta;
-      if (eject_dataid == 2'(k)) begin
-        meta_wmask[k*META_CHUNK_W +: META_CHUNK_W] = '1;
-      end
+      meta_wdata[k*META_CHUNK_W +: META_CHUNK_W] = write_chunk_meta;
+      meta_wmask[k*META_CHUNK_W +: META_CHUNK_W] = {META_CHUNK_W{write_bank[k]}};
     end
-    meta_wdata[META_OPCODE_LO +: 4] = eject_opcode;
-    meta_wdata[META_HOMENID_LO +: 7] = eject_homenid;
-    meta_wdata[META_DBID_LO +: 7] = eject_dbid;
+    meta_wdata[META_OPCODE_LO +: 4] = write_opcode;
+    meta_wdata[META_HOMENID_LO +: 7] = write_homenid;
+    meta_wdata[META_DBID_LO +: 7] = write_dbid;
     meta_wmask[META_USED-1:META_OPCODE_LO] = '1;
   end
 
@@ -170,8 +206,10 @@ module dev_store
     .gclk        (pick_clock)
   );
 
+  // Keep a copy of the pick for the drop compare, away from the macro address load
   always_ff @(posedge pick_clock) begin
     read_txnid <= winner;
+    busy_txnid <= winner;
   end
 
   logic [3:0] bank_ren;
@@ -189,9 +227,9 @@ module dev_store
 
   staging_ram u_ram_b0_lo (
     .clk   (clk),
-    .wen   (bank_wen[0]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[63:0]),
+    .wen   (write_bank[0]),
+    .waddr (write_txnid),
+    .wdata (write_data[63:0]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[0]),
     .raddr (read_txnid),
@@ -200,9 +238,9 @@ module dev_store
 
   staging_ram u_ram_b0_hi (
     .clk   (clk),
-    .wen   (bank_wen[0]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[127:64]),
+    .wen   (write_bank[0]),
+    .waddr (write_txnid),
+    .wdata (write_data[127:64]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[0]),
     .raddr (read_txnid),
@@ -211,9 +249,9 @@ module dev_store
 
   staging_ram u_ram_b1_lo (
     .clk   (clk),
-    .wen   (bank_wen[1]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[63:0]),
+    .wen   (write_bank[1]),
+    .waddr (write_txnid),
+    .wdata (write_data[63:0]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[1]),
     .raddr (read_txnid),
@@ -222,9 +260,9 @@ module dev_store
 
   staging_ram u_ram_b1_hi (
     .clk   (clk),
-    .wen   (bank_wen[1]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[127:64]),
+    .wen   (write_bank[1]),
+    .waddr (write_txnid),
+    .wdata (write_data[127:64]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[1]),
     .raddr (read_txnid),
@@ -233,9 +271,9 @@ module dev_store
 
   staging_ram u_ram_b2_lo (
     .clk   (clk),
-    .wen   (bank_wen[2]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[63:0]),
+    .wen   (write_bank[2]),
+    .waddr (write_txnid),
+    .wdata (write_data[63:0]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[2]),
     .raddr (read_txnid),
@@ -244,9 +282,9 @@ module dev_store
 
   staging_ram u_ram_b2_hi (
     .clk   (clk),
-    .wen   (bank_wen[2]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[127:64]),
+    .wen   (write_bank[2]),
+    .waddr (write_txnid),
+    .wdata (write_data[127:64]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[2]),
     .raddr (read_txnid),
@@ -255,9 +293,9 @@ module dev_store
 
   staging_ram u_ram_b3_lo (
     .clk   (clk),
-    .wen   (bank_wen[3]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[63:0]),
+    .wen   (write_bank[3]),
+    .waddr (write_txnid),
+    .wdata (write_data[63:0]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[3]),
     .raddr (read_txnid),
@@ -266,9 +304,9 @@ module dev_store
 
   staging_ram u_ram_b3_hi (
     .clk   (clk),
-    .wen   (bank_wen[3]),
-    .waddr (eject_txnid),
-    .wdata (eject_flit[127:64]),
+    .wen   (write_bank[3]),
+    .waddr (write_txnid),
+    .wdata (write_data[127:64]),
     .wmask ({64{1'b1}}),
     .ren   (bank_ren[3]),
     .raddr (read_txnid),
@@ -277,8 +315,8 @@ module dev_store
 
   staging_ram u_ram_meta (
     .clk   (clk),
-    .wen   (accept),
-    .waddr (eject_txnid),
+    .wen   (write_meta),
+    .waddr (write_txnid),
     .wdata (meta_wdata),
     .wmask (meta_wmask),
     .ren   (issue),

@@ -97,15 +97,20 @@ module release_skid
     end
   end
 
+  // Clear the head with the rest, so that no rel_ output is unknown after a reset
   clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_load | clear),
     .test_enable (scan_en),
     .gclk        (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    out_data <= head_next;
+    if (clear) begin
+      out_data <= '0;
+    end else begin
+      out_data <= head_next;
+    end
   end
 
 endmodule
