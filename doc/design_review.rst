@@ -105,3 +105,28 @@ their own in this table.
      - outline derivation (specification, section "Utilization and
        outline"), floorplan check script (utilization at placement and after
        routing)
+   * - R9
+     - ``CTRL.enable`` reset to 1 while ``NODE`` resets to (0, 0). A stop at
+       (3, 5) comes out of reset with its links up, a neighbour sends a flit
+       for (3, 6) before software writes ``NODE``, and the stop routes it as
+       if it were (0, 0): north is taken for east, or the flit is dropped as
+       an illegal turn.
+     - medium
+     - ``CTRL.enable`` resets to 0. Software writes ``NODE`` and then sets
+       ``enable``, so no link comes up and no credit is issued before the
+       stop knows its place.
+     - config (reset values, no credit and ``up_out`` low until ``enable`` is
+       set)
+   * - R10
+     - The ECO raises the mesh budget to 515 ps and may not change logic. At
+       first placement the path from ``mesh_e_tx_credit`` through the east
+       allocator to the west input's credit register had +37 ps at 425 ps
+       and -53 ps at 515 ps, with six gates after the pin and about 100 µm of
+       wire. The same netlist must pass at both budgets.
+     - high
+     - The ``tx_credit`` pin is registered on entry. The credit loop grows
+       from four to five cycles, so a link moves ``min(1, DEPTH/5)`` flits a
+       cycle, and ``DEPTH`` is set to 5, which the cell count also chose. At
+       depth 4 the link would lose a fifth of its rate.
+     - workload (mesh flits per cycle is 1.0 at depth 5), placed timing at
+       the 515 ps what-if (runs/)

@@ -231,13 +231,14 @@ issued flit was dropped. The limit is the smaller of the input's
 ``CREDIT_LIMIT`` field and its depth. ``issued`` falls by one whenever a flit
 arrives, whether it is written or dropped.
 
-The transmitter of each mesh output holds a 3-bit count. It may grant when the
-count is not zero or when the ``tx_credit`` pin is high in that cycle, because
-the pin reaches the allocator through one gate. The count then moves by
-``+tx_credit - grant``. The device outputs need no credit, because the store
-holds a slot for every TxnID.
+The transmitter of each mesh output registers its ``tx_credit`` pin on entry
+and holds a 3-bit count. It may grant when the count is not zero or when the
+registered credit is high in that cycle. The count then moves by ``+credit -
+grant``. The pin is registered so that the 515 ps budget of the ECO leaves the
+whole cycle to the allocator (design review, row R10). The device outputs need
+no credit, because the store holds a slot for every TxnID.
 
-The loop is four cycles long.
+The loop is five cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -259,17 +260,20 @@ The loop is four cycles long.
      -
      - grant frees the slot and sets the credit register
    * - 5
-     - pulse on ``tx_credit``, spent by a grant in the same cycle
+     - pulse on ``tx_credit``, registered at the end of the cycle
      - pulse on ``rx_credit``
+   * - 6
+     - the registered credit is spent by a grant
+     -
 
-A credit is spent again four cycles after it was first spent, and an output
+A credit is spent again five cycles after it was first spent, and an output
 can send at most one flit a cycle. With ``L`` credits a link therefore carries
-``min(1, L/4)`` flits a cycle, where ``L`` is the receiver's limit. At the
-reset limit ``L = DEPTH`` this is three flits per four cycles at depth 3 and one
-flit a cycle at depths 4 and 5. Because depth 3 loses a quarter of the link
-rate, the choice is between 4 and 5 (see Sizes). The rate holds when the
-receiver grants each flit in the cycle after it is written. Contention at the
-receiver lengthens the loop, and a fifth slot absorbs one such cycle.
+``min(1, L/5)`` flits a cycle, where ``L`` is the receiver's limit. At the
+reset limit ``L = DEPTH`` this is four flits per five cycles at depth 4 and one
+flit a cycle at depth 5, which is the depth chosen (see Sizes). The rate holds
+when the receiver grants each flit in the cycle after it is written.
+Contention at the receiver lengthens the loop, and the link then runs below one
+flit a cycle until the contention clears.
 
 An inject port has two slots. Count its loop ``T`` from a flit on the
 ``inj_flit`` pins to the next flit sent with the same credit. The stop grants
@@ -709,10 +713,13 @@ set the floorplan.
    * - ``rx`` pins to route compute to buffer slot
      - 943 ps
      - buffer placed close to its pins
-   * - ``tx_credit`` pin to allocator to grant, read pointer and credit
+   * - ``tx_credit`` pin to its credit register
+     - 943 ps
+     - registered on entry (R10), so the 515 ps budget leaves over 350 ps
+   * - registered credit to allocator to grant, read pointer and credit
        register
      - 943 ps
-     - the tightest port path, one gate from the pin
+     - across the centre, from an output's edge to the farthest input
    * - head routes to allocator to grant and read pointer
      - 943 ps
      - across the centre

@@ -3,7 +3,7 @@
 module joliet_xp
   import jx_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         axi_clk,

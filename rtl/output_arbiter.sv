@@ -47,19 +47,30 @@ module output_arbiter
   assign pool = (preferred != '0) ? preferred : candidates;
   assign winner = pool & (~pool + PORTS'(1));
 
-  // Gate the winner with the credit, one gate from the pin
+  // Gate the winner with the credit
   if (CREDITED) begin : gen_credit
     logic [2:0] count;
     logic nonzero;
+    logic credit_in;
+
+    // Register the credit pin, so the 515 ps port budget meets no logic.
+    // The credit loop grows to five cycles, which DEPTH 5 covers.
+    always_ff @(posedge clk) begin
+      if (!unit_rst_n) begin
+        credit_in <= 1'b0;
+      end else begin
+        credit_in <= tx_credit;
+      end
+    end
 
     assign nonzero = count != 3'd0;
-    assign credit_ok = active && (nonzero || tx_credit);
+    assign credit_ok = active && (nonzero || credit_in);
 
     always_ff @(posedge clk) begin
       if (!unit_rst_n || !active) begin
         count <= '0;
       end else begin
-        count <= count + 3'(tx_credit) - 3'(grant != '0);
+        count <= count + 3'(credit_in) - 3'(grant != '0);
       end
     end
   end else begin : gen_free
