@@ -35,7 +35,8 @@ define run_stage
 	echo "flow: $(1)$(2) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
+	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources
 
 synth: $(NETLIST)
 
@@ -75,13 +76,17 @@ $(FLOW)/ci_checks.ok: $(FLOW)/5_scan_stitch.odb flow/ci_checks.tcl $(FLOW_COMMON
 
 ci-flow: $(FLOW)/ci_checks.ok
 
+$(FLOW)/5_scan_stitch.def: $(FLOW)/5_scan_stitch.odb
+
 # Floorplan and scan targets on the placed block
-check-floorplan: $(FLOW)/6_place.def scripts/check_floorplan.tcl
+FLOW_CHECK_DEF ?= $(FLOW)/6_place.def
+
+check-floorplan: $(FLOW_CHECK_DEF) scripts/check_floorplan.tcl
 	@echo "check-floorplan: $<"
 	@CHECK_DEF=$< $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -vE '^(read |\[INFO ODB)'
 
 # The check must fail on settings that break the targets
-check-floorplan-wrong: $(FLOW)/6_place.def scripts/check_floorplan.tcl tests/cases/floorplan_wrong_settings.tcl
+check-floorplan-wrong: $(FLOW_CHECK_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_wrong_settings.tcl
 	@echo "check-floorplan-wrong: expecting failures from tests/cases/floorplan_wrong_settings.tcl"
 	@mkdir -p $(FLOW)/logs
 	@if CHECK_DEF=$< FLOW_SETTINGS=tests/cases/floorplan_wrong_settings.tcl \
@@ -106,3 +111,25 @@ early: $(FLOW)/6_place.def
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Landing checks: the test command of the README
+ci:
+	bash scripts/ci.sh
+
+# Testbench on the RTL
+bench:
+	bash tb/run_bench.sh
+
+# Sign-off of the sources, the bench and its mutants
+signoff-sources:
+	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
+
+# The same checks on the globally placed and stitched design that CI builds
+early-ci: $(FLOW)/5_scan_stitch.def
+	$(SIGNOFF) run signoff/joliet_xp.toml --early $< --out $(BUILD)/signoff/early
+
+check-floorplan-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_DEF=$<
+
+check-floorplan-wrong-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-floorplan-wrong FLOW_CHECK_DEF=$<

@@ -13,6 +13,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set loads [expr {[llength [$scan_enable getITerms]]}]
 puts "repair: scan_en now drives $loads pins directly"
 
+# Repair setup at the slow corner, ahead of legalization
+# Repair against the 515 ps mesh budget of the ECO, which binds every mesh port
+# path harder than 425 ps, because the ECO may not change logic.
+set ::env(MESH_BUDGET_PS) $repair_mesh_budget_ps
+read_constraints
+repair_timing -setup -skip_pin_swap
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -162,3 +162,4 @@ close $report
 
 save_stage 5_scan_stitch
 write_verilog $build_dir/5_scan_stitch.v
+write_def $build_dir/5_scan_stitch.def

@@ -15,9 +15,10 @@ set site_name asap7sc7p5t
 set thread_count 4
 
 # Floorplan
-# The outline is fixed at RTL freeze, so it is set here and not derived from the netlist.
-set die_width 200.016
-set die_height 133.110
+# The outline is derived in the specification from the synthesized netlist with
+# scan flops, taps and a growth allowance, and is fixed at RTL freeze.
+set die_width 194.616
+set die_height 131.220
 set core_margin 2.160
 set util_target 47.0
 set util_tolerance 4.0
@@ -56,6 +57,7 @@ set scan_flop_pattern {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$}
 set scan_exclude_pattern {u_rst_}
 
 # Placement
+set repair_mesh_budget_ps 515
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
