@@ -7,6 +7,8 @@ SHELL := /bin/bash
 
 BUILD ?= build
 include tools/tools.mk
+include scripts/checks.mk
+include model/murphi/model.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
