@@ -47,8 +47,9 @@ their own in this table.
        old chunks and no error.
      - high
      - A write-one flush per device port in ``CTRL`` clears and counts the
-       incomplete entries. The specification gives the recovery sequence:
-       mesh idle, flush, then reuse of the TxnID.
+       incomplete entries, and since R11 every entry of the port. The
+       specification gives the recovery sequence: mesh idle, flush, then
+       reuse of the TxnID.
      - store_recovery (reset between the chunks of a line, flush, reuse
        delivers the new data), errors (drop and flush counters), Murphi store
        model
@@ -130,3 +131,17 @@ their own in this table.
        depth 4 the link would lose a fifth of its rate.
      - workload (mesh flits per cycle is 1.0 at depth 5), placed timing at
        the 515 ps what-if (runs/)
+   * - R11
+     - The L2 resets while TxnID 5 is outstanding and abandons it. Its four
+       chunks are still in flight, arrive after ``devN_up_in`` rises again and
+       complete the entry. The flush of the recovery sequence cleared only
+       incomplete entries, so the complete stale line stays, and when the L2
+       reissues TxnID 5 it receives the old data. Found by the Murphi store
+       model.
+     - high
+     - A flush empties the whole port (every entry, the pick and the skid
+       buffer) and counts the entries that held a chunk. The recovery
+       sequence treats every read outstanding at the event as lost, issues
+       no new read on the port until the flush, and discards lines for
+       abandoned TxnIDs delivered before it.
+     - Murphi store model (``make model``), store_recovery

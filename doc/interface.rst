@@ -501,7 +501,8 @@ Reset value ``0x0000_0000``.
    * - [8]
      - flush_dev0
      - 0
-     - Writing 1 flushes the incomplete entries of device port 0. Reads 0.
+     - Writing 1 empties device port 0's store: every entry, the pick and the
+       skid buffer. Reads 0.
    * - [9]
      - flush_dev1
      - 0
@@ -629,7 +630,8 @@ entries it cleared. Any write clears it, whatever the data.
        duplicates, belonged to the line being read, or arrived while the
        device link was inactive
    * - ``FLUSH_DEV0``, ``FLUSH_DEV1``
-     - incomplete entries cleared by flushes of that port
+     - entries that held at least one chunk when a flush of that port
+       cleared them
 
 Access rules
 ------------
@@ -721,9 +723,9 @@ Staging store
      - Not written. ``DROP_DEVn`` adds one.
    * - A chunk that arrives while the device link is inactive
      - Not written. ``DROP_DEVn`` adds one.
-   * - A chunk written in the cycle a flush acts
-     - The order is free. The chunk's entry is either cleared and counted by
-       the flush or kept with the chunk.
+   * - A chunk judged in the cycle a flush acts
+     - Not written. ``DROP_DEVn`` adds one, and the flush counts its entry
+       only if the entry already held a chunk.
    * - A flush while ``devN_up_in`` is low
      - The bitmap is already clear. The flush clears and counts nothing.
    * - Flush bits of both ports in one write

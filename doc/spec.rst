@@ -376,9 +376,13 @@ Ejection
 --------
 
 An ejected flit is loaded into the device output register in cycle 2. In
-cycle 3 the register drives the write pins of bank DataID (address TxnID) and
-of the meta macro, and the chunk's bit in the arrival bitmap (128 x 4 flops) is
-set at the end of that cycle. An entry with all four bits set is complete.
+cycle 3 (E) the store looks up the chunk's bit in the arrival bitmap (128 x 4
+flops), decides whether to drop it, and sets the bit at the end of the cycle.
+An accepted chunk is loaded into a write register at the same edge, and in
+cycle 4 that register drives the write pins of bank DataID (address TxnID) and
+of the meta macro directly, so the write lands at the end of cycle 4. An entry
+with all four bits set is complete. The drop pulse to the counter is registered
+and comes in cycle 4.
 
 A chunk is dropped, and counted in the port's drop counter, instead of being
 written in three cases:
@@ -386,9 +390,12 @@ written in three cases:
 * its bitmap bit is already set (a duplicate),
 * its TxnID is the line being read out, from the pick until its last read is
   issued,
-* the device link is inactive.
+* the registered ``devN_up_in`` is low.
 
-.. (to be filled: whether a chunk written in the same cycle as the last read of its TxnID is dropped or starts a new entry)
+The busy window of the second case runs from the cycle after the pick through
+the cycle that issues the fourth read, so a chunk in the same cycle as the last
+read of its TxnID is dropped. Together with the bit check, every chunk for a
+line is dropped from its completion until its last read.
 
 Release
 -------
@@ -402,7 +409,35 @@ address, in consecutive cycles. A new pick waits until the last read of the
 line before it has been issued. For one line every four cycles the next pick
 must be loaded no later than the edge that issues that last read.
 
-.. (to be filled: cycles from the fourth chunk on the rx pins to beat 0 on the rel pins, and whether the arbiter takes one or two stages)
+The arbiter takes two stages. Counting from E, the cycle in which the last
+chunk of a line is judged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Work
+   * - E
+     - lookup, drop decision, bitmap bit set at the end
+   * - E+1
+     - macro write lands at the end; first arbiter stage (per group of 8)
+       registered
+   * - E+2
+     - second stage registers the winner
+   * - E+3
+     - the pick register is loaded and the entry's bitmap row cleared
+   * - E+4 to E+7
+     - beat k is read from bank k and the meta macro
+   * - E+5 to E+8
+     - read data enters the skid buffer
+   * - E+6 to E+9
+     - beat k is on the ``rel_`` pins
+
+With no contention, beat 0 is on the pins nine cycles after the last chunk was
+on the ``rx`` pins. The winner register is up to date three cycles after a
+bitmap change, so a line completed in the last three cycles can be passed over
+by one pick, and the next pick takes it.
 
 The read data lands in a skid buffer in front of the ``rel_`` port. Because
 reads are issued only into free skid slots, ``rel_ready`` drives only
@@ -427,7 +462,9 @@ which covers both forms of the read enable. Each slot holds one 162-bit beat
 (data 128, TxnID 7, beat 2, Resp 3, RespErr 2, Poison 2, Opcode 4, HomeNID 7,
 DBID 7).
 
-.. (to be filled: whether the read enable is registered, giving a loop of three or four cycles)
+The read enable comes straight from the registered free count, so the loop
+is three cycles and three slots would be enough. The fourth slot is spare and
+covers a registered enable if placement ever needs one.
 
 Whole lines
 -----------
@@ -444,20 +481,32 @@ Flush and recovery
 Chunks lost to a reset or a link drop leave incomplete entries. If the L2
 reused such a TxnID, chunks of the new line that find their bits already set
 would be dropped as duplicates, and the line would leave with stale chunks and
-no error. Each device port therefore has a flush bit in ``CTRL``. Writing 1
-clears, in one cycle, every entry with some but not all of its bits set, and
-adds the number cleared to the port's flush counter. Complete entries and the
-line being read are not touched.
+no error. Chunks still in flight after the event can also complete a line for
+a TxnID that the L2 has abandoned, and that line would later be delivered as
+the data of a reissued read. Each device port therefore has a flush bit in
+``CTRL``. A flush empties the whole port in one cycle, as a link drop does:
+every bitmap entry, complete or not, the pick and the skid buffer are cleared,
+a chunk judged in that cycle is dropped and counted, and the number of entries
+that held any chunk is added to the port's flush counter. A line that was
+leaving stops, and beats already taken are not sent again.
 
-.. (to be filled: the clk cycle, counted from the write, in which the flush clears the bitmap and the flush counter changes)
+The configuration write is acted on in the core domain in the cycle F that
+*Joliet-XP interface*, section "Configuration port" gives. The port is cleared
+at the end of F, and the number of entries that held a chunk at the start of F
+reaches the store's count output in F+1 and the counter one cycle later. A
+flush in a cycle in which the registered ``devN_up_in`` is low counts nothing,
+because the link drop has already emptied the port.
 
 After a core reset of this stop, a drop of a device link, or a reset or enable
 change at any stop that may have lost flits toward this port, recover as
 follows.
 
-#. Keep the mesh idle toward the port until no chunk of a TxnID that was
-   outstanding can still arrive. This is the system's job, for example by
-   waiting until every home node has answered or timed out.
+#. Treat every read that was outstanding on the port as lost. The L2 issues no
+   new read on the port until step 5, and discards any line that arrives for
+   an abandoned TxnID before then.
+#. Keep the mesh idle toward the port until no chunk of an abandoned TxnID can
+   still arrive. This is the system's job, for example by waiting until every
+   home node has answered or timed out.
 #. After a core reset, write ``NODE`` (and ``CREDIT_LIMIT`` if you do not use
    the reset values) before setting ``CTRL.enable``. ``enable`` resets to 0, so
    every ``up_out`` stays low and no credit is issued until then, and no flit
@@ -465,12 +514,17 @@ follows.
 #. Write ``CTRL`` with the port's flush bit and ``enable`` set. A write always
    sets the whole word, so a flush written without ``enable`` also takes the
    links down.
-#. Read the flush and drop counters if you need to know what was lost.
-#. Only then may the L2 reuse a TxnID that was outstanding.
+#. Read the flush and drop counters if you need to know what was lost. The L2
+   may now issue reads and reuse every TxnID.
+
+The Murphi store model found the stale complete line of an abandoned TxnID
+with a flush that cleared incomplete entries only (*Joliet-XP design review*,
+row R11). A flush of the whole port without step 1 would instead destroy a
+read issued during recovery, so the two go together.
 
 A flush written while chunks are still arriving can clear an entry that would
-have completed, and a chunk that arrives after the flush for an old TxnID
-starts a new partial entry. Both are avoided by step 1.
+have completed, and a chunk that arrives after the flush for an abandoned
+TxnID starts a new partial entry. Steps 1 and 2 avoid both.
 
 
 Fill bus
@@ -663,29 +717,31 @@ tree.
 
    * - Item
      - Area
-   * - standard cells, 47,000 planned at 0.127 µm² average
-     - 5,990 µm²
-   * - scan swap, 8,350 flops x 0.073 µm² (SDFHx1 over DFFHQNx1)
-     - 609 µm²
-   * - tap and end cells, about 494 rows x 10 x 0.029 µm²
-     - 150 µm²
-   * - subtotal
-     - 6,749 µm²
-   * - growth from repair and the clock tree, 10%
-     - 675 µm²
-   * - macros
+   * - standard cells as synthesized at depth 5 (29,219 cells, 9,647 flops)
+     - 4,707 µm²
+   * - scan swap, SDFHx over DFFHQNx for every flop but the six synchronizer
+       stages
+     - 703 µm²
+   * - tap cells
+     - 59 µm²
+   * - growth from repair and the clock tree, 12% of cells and scan
+     - 649 µm²
+   * - macros, 18 x 8.36 x 33.6 µm
      - 5,056 µm²
    * - total
-     - 12,480 µm²
+     - 11,174 µm²
    * - core area at 47%
-     - 26,550 µm², 200 x 133 µm at 3:2
+     - 23,773 µm²
 
-Repair and the clock tree grow an ASAP7 block by 8 to 24%. At 24% the same
-outline reads 50%. The floorplan check therefore reports utilization at
-placement and after routing, and the outline is recomputed from the real
-synthesized area at RTL freeze, when it joins the limits.
-
-.. (to be filled: synthesized cell area and flop count at first synthesis, the growth measured after routing, and the resulting outline)
+The figures are those of the floorplan stage on the synthesized netlist of
+run p04 (*Joliet-XP runs*). The die is 194.616 x 131.220 µm, a 3:2 outline on
+the site and row grid with a 2.16 µm margin to the core (190.296 x 126.900 µm,
+24,149 µm²). It reads 44.5% as placed, after setup repair, and 47.3% with a
+further 12% of growth. The plan's 200 x 133 µm came from a hand estimate of
+47,000 cells, and the smaller netlist moves the die in by about 3%.
+Repair and the clock tree grow an ASAP7 block by 8 to 24%, so the floorplan
+check reports utilization at placement and after routing, and the outline is
+recomputed at RTL freeze, when it joins the limits.
 
 Power
 -----
@@ -777,16 +833,37 @@ Sizes
      -
      - 5,500
 
-The hand count is about 29,000 cells, and ASAP7's small cells usually give
-more. Buffer depth moves the size most. Each extra slot adds 704 flops over the
-four mesh inputs. ``DEPTH`` is set to 4 or 5, whichever comes nearest 47,000
-cells at first synthesis. If the design is still far from 47,000, the planned
-size is corrected rather than the design padded or cut.
+The hand count is about 29,000 cells. Buffer depth moves the size most, and
+each extra slot adds 704 flops over the four mesh inputs.
 
-**Cell count at first synthesis.** ``DEPTH`` = (set at first synthesis), cells
-= (set at first synthesis).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-.. (to be filled: DEPTH chosen, synthesized cell count, and the corrected planned size if any)
+   * - Synthesis
+     - Cells
+     - Flops
+     - Cell area
+   * - depth 4, run s01
+     - 29,157
+     - 8,587
+     - 4,563 µm²
+   * - depth 5, run s01
+     - 30,186
+     - 9,323
+     - 4,793 µm²
+   * - depth 5, run p04 (the design as built)
+     - 29,219
+     - 9,647
+     - 4,604 µm²
+
+Depth 5 is nearer 47,000 cells, and the five-cycle credit loop needs it for
+one flit a cycle (design review, row R10), so ``DEPTH`` is 5. Neither depth
+comes near the planned 47,000 cells, which rested on a guess that ASAP7's
+small cells give more than the hand count. The planned size is corrected to
+about 29,000 synthesized cells and 31,500 placed cells, and the design is
+neither padded nor cut. The sizing run s01 was made before the store's write
+stage and the registered credit pins; run p04 includes both.
 
 
 ECO

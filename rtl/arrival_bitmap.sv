@@ -25,16 +25,14 @@ module arrival_bitmap (
   logic [ENTRIES-1:0][3:0] bits;
   logic [ENTRIES-1:0][3:0] kept_bits;
   logic [ENTRIES-1:0][3:0] next_bits;
-  logic [ENTRIES-1:0] incomplete;
   logic [GROUPS-1:0] group_enable;
 
-  assign clear = ~unit_rst_n | ~dev_up;
+  assign clear = ~unit_rst_n | ~dev_up | flush;
 
   // Decode the entry state
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       complete[i] = &bits[i];
-      incomplete[i] = |bits[i] & ~complete[i];
     end
   end
 
@@ -44,19 +42,12 @@ module arrival_bitmap (
   assign entry_bits = bits[eject_txnid];
   assign chunk_present = entry_bits[eject_dataid];
 
-  // Apply flush and arrival
-  // The set skips the lookup, and a duplicate only sets its bit again. An entry cleared
-  // by the flush keeps just a newly set bit, because a duplicate was never written.
+  // Apply the arrival
+  // The set skips the lookup, and a duplicate only sets its bit again.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int k = 0; k < 4; k++) begin
-        logic arrival;
-        arrival = set_valid && eject_txnid == 7'(i) && eject_dataid == 2'(k);
-        if (flush && incomplete[i]) begin
-          kept_bits[i][k] = arrival & ~bits[i][k];
-        end else begin
-          kept_bits[i][k] = arrival | bits[i][k];
-        end
+        kept_bits[i][k] = bits[i][k] | (set_valid && eject_txnid == 7'(i) && eject_dataid == 2'(k));
       end
     end
   end
@@ -75,7 +66,7 @@ module arrival_bitmap (
   // Enable only the groups that change
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_enable[g] = clear | flush;
+      group_enable[g] = clear;
       if (set_valid && eject_txnid[6:3] == 4'(g)) begin
         group_enable[g] = 1'b1;
       end
@@ -86,7 +77,6 @@ module arrival_bitmap (
   end
 
   // Flag a change to the complete entries
-  // A flush never touches a complete entry, so only a set, a pick or a clear count.
   assign changed = set_valid | pick_valid | clear;
 
   // Store one group of eight entries per clock gate
@@ -112,44 +102,38 @@ module arrival_bitmap (
     assign bits[g*GROUP_SIZE +: GROUP_SIZE] = group_bits;
   end
 
-  // Note whether the set opens or completes an incomplete entry
-  // A set under a flush always leaves a new entry of one chunk, because the flush
-  // clears the incomplete entry that it lands in.
+  // Note entries opened and picked
   logic written;
-  logic [3:0] written_bits;
   logic opens;
-  logic closes;
   logic opened;
-  logic closed;
+  logic picked;
 
   assign written = set_valid & ~chunk_present;
-  assign written_bits = entry_bits | (4'b0001 << eject_dataid);
-  assign opens = written & (flush | entry_bits == 4'b0000);
-  assign closes = written & ~flush & (written_bits == 4'b1111);
+  assign opens = written & (entry_bits == 4'b0000);
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       opened <= 1'b0;
-      closed <= 1'b0;
+      picked <= 1'b0;
     end else begin
       opened <= opens;
-      closed <= closes;
+      picked <= pick_valid;
     end
   end
 
-  // Count the incomplete entries
+  // Count the entries that hold a chunk
   // The register lags the bitmap by the registered events, so the count of the bitmap
   // as it stands adds them back.
-  logic [7:0] incomplete_count;
+  logic [7:0] open_count;
   logic [7:0] current_count;
 
-  assign current_count = incomplete_count + 8'(opened) - 8'(closed);
+  assign current_count = open_count + 8'(opened) - 8'(picked);
 
   always_ff @(posedge clk) begin
-    if (clear || flush) begin
-      incomplete_count <= '0;
+    if (clear) begin
+      open_count <= '0;
     end else begin
-      incomplete_count <= current_count;
+      open_count <= current_count;
     end
   end
 
@@ -157,7 +141,7 @@ module arrival_bitmap (
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       flushed_count <= '0;
-    end else if (flush && !clear) begin
+    end else if (flush && dev_up) begin
       flushed_count <= current_count;
     end else begin
       flushed_count <= '0;

@@ -37,7 +37,9 @@ module dev_store
     unit_rst_n <= rst_sync_n;
   end
 
-  assign link_up = unit_rst_n & dev_up;
+  // A flush empties the whole port for one cycle, as a link drop does, so that no
+  // complete line of an abandoned TxnID survives recovery.
+  assign link_up = unit_rst_n & dev_up & ~flush;
   assign clear = ~link_up;
 
   // Split out the eject fields
