@@ -48,11 +48,31 @@
   ],
   "bench": {
     "top": "joliet_xp_tb",
-    "files": [],
+    "files": [
+      "model/jx_ref_pkg.sv",
+      "tb/jx_scoreboard.sv",
+      "tb/jx_pins.sv",
+      "tb/jx_bench.sv",
+      "tb/joliet_xp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=link_toggle",
+      "+test=store_recovery",
+      "+test=device_link_drop",
+      "+test=back_to_back",
+      "+test=release_ready",
+      "+test=errors",
+      "+test=config",
+      "+test=fill"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/jx_ref_pkg.sv",

@@ -58,6 +58,9 @@ module axi_lite_slave (
   logic       want_write;
   logic       want_read;
   logic       can_start;
+  logic       awready_reg;
+  logic       wready_reg;
+  logic       arready_reg;
   logic       address_clk;
   logic       data_clk;
   logic       read_clk;
@@ -67,6 +70,13 @@ module axi_lite_slave (
   always_ff @(posedge clk) begin
     unit_rst_n <= rst_sync_n;
   end
+
+  // Withdraw the readies at once when the core domain enters reset
+  // The registers alone would keep a ready high for up to one axi_clk cycle after
+  // rst_n falls, and the transfer would be accepted with the core in reset.
+  assign awready = awready_reg && core_up;
+  assign wready = wready_reg && core_up;
+  assign arready = arready_reg && core_up;
 
   // Handshakes
   assign aw_accept = awvalid && awready;
@@ -84,9 +94,9 @@ module axi_lite_slave (
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       state <= IDLE;
-      awready <= 1'b0;
-      wready <= 1'b0;
-      arready <= 1'b0;
+      awready_reg <= 1'b0;
+      wready_reg <= 1'b0;
+      arready_reg <= 1'b0;
       address_taken <= 1'b0;
       data_taken <= 1'b0;
       core_lost <= 1'b0;
@@ -104,13 +114,13 @@ module axi_lite_slave (
           core_lost <= 1'b0;
           if (can_start && want_write) begin
             state <= WRITE;
-            awready <= 1'b1;
-            wready <= 1'b1;
+            awready_reg <= 1'b1;
+            wready_reg <= 1'b1;
             request_write <= 1'b1;
             last_write <= 1'b1;
           end else if (can_start && want_read) begin
             state <= READ;
-            arready <= 1'b1;
+            arready_reg <= 1'b1;
             request_write <= 1'b0;
             last_write <= 1'b0;
           end
@@ -120,8 +130,8 @@ module axi_lite_slave (
         WRITE: begin
           address_taken <= address_held;
           data_taken <= data_held;
-          awready <= !address_held;
-          wready <= !data_held;
+          awready_reg <= !address_held;
+          wready_reg <= !data_held;
           core_lost <= core_lost || !core_up;
           if (address_held && data_held) begin
             if (core_up && !core_lost) begin
@@ -134,14 +144,14 @@ module axi_lite_slave (
             end
           end else if (!core_up && !address_held && !data_held) begin
             state <= IDLE;
-            awready <= 1'b0;
-            wready <= 1'b0;
+            awready_reg <= 1'b0;
+            wready_reg <= 1'b0;
           end
         end
 
         READ: begin
           if (ar_accept) begin
-            arready <= 1'b0;
+            arready_reg <= 1'b0;
             if (core_up) begin
               state <= REQUEST;
               request <= 1'b1;
@@ -152,7 +162,7 @@ module axi_lite_slave (
             end
           end else if (!core_up) begin
             state <= IDLE;
-            arready <= 1'b0;
+            arready_reg <= 1'b0;
           end
         end
 
