@@ -15,6 +15,10 @@ const
   -- true: the output register only drives tx_valid while the link is active
   TX_GATED : false;
 
+  -- true: check for a grant every cycle after WARM cycles free of stalls and resets
+  RATE_CHECK : false;
+  WARM : 2;
+
 type
   seq_t : 0..SEQ-1;
 
@@ -38,6 +42,7 @@ var
   a : end_t;
   b : end_t;
 
+  credit_in : boolean;
   count : 0..7;
   xbar : flit_t;
   outreg : flit_t;
@@ -53,6 +58,7 @@ var
   expected : seq_t;
   stuck : 0..STUCK_MAX;
   moved : boolean;
+  warm : 0..WARM;
 
 procedure clear_flit(var f : flit_t);
 begin
@@ -104,6 +110,7 @@ begin
   a.up_in_q := false;
   b := a;
 
+  credit_in := false;
   count := 0;
   clear_flit(xbar);
   clear_flit(outreg);
@@ -119,6 +126,7 @@ begin
   expected := 0;
   stuck := 0;
   moved := false;
+  warm := 0;
 end;
 
 ruleset send : 0..2; pop_req : boolean; a_rst : boolean; b_rst : boolean;
@@ -155,13 +163,13 @@ begin
   a_active := a.up & a.up_in_q;
   b_active := b.up & b.up_in_q;
 
-  -- transmitter allocation
+  -- transmitter allocation on the registered credit
   credit_pin := credit & b_sync;
-  grant := a.unit & a_active & send != 0 & (count != 0 | credit_pin);
+  grant := a.unit & a_active & send != 0 & (count != 0 | credit_in);
   tx := outreg.valid & a_sync & (!TX_GATED | a_active);
 
   if a.unit & a_active then
-    new_count := count + (credit_pin ? 1 : 0) - (grant ? 1 : 0);
+    new_count := count + (credit_in ? 1 : 0) - (grant ? 1 : 0);
     if new_count > LIMIT then
       error "credit beyond the limit";
     endif;
@@ -246,8 +254,22 @@ begin
     stuck := 0;
   endif;
 
+  -- rate watch
+  if RATE_CHECK then
+    if a.unit & a_sync & b.unit & b_sync & a_active & b_active & send != 0 & pop_req then
+      if warm < WARM then
+        warm := warm + 1;
+      elsif !grant then
+        error "link carries a flit every cycle once warm";
+      endif;
+    else
+      warm := 0;
+    endif;
+  endif;
+
   -- edge: transmitter
   if a.unit then
+    credit_in := credit_pin;
     count := new_count;
     outreg := xbar;
     if grant then
@@ -263,6 +285,7 @@ begin
       clear_flit(xbar);
     endif;
   else
+    credit_in := false;
     count := 0;
     clear_flit(xbar);
     clear_flit(outreg);
@@ -314,11 +337,13 @@ invariant "receiver never promises more than its limit"
 
 invariant "every credit and flit in flight is covered by an issued credit"
   (b.unit & b.sync2)
-  -> issued >= (credit ? 1 : 0) + (xbar.valid ? 1 : 0) + (outreg.valid ? 1 : 0);
+  -> issued >= (credit ? 1 : 0) + (credit_in ? 1 : 0) + (xbar.valid ? 1 : 0)
+                + (outreg.valid ? 1 : 0);
 
 invariant "credits conserved while the link is active"
   (a.unit & a.sync2 & b.unit & b.sync2 & a.up & a.up_in_q & b.up & b.up_in_q)
-  -> issued = count + (credit ? 1 : 0) + (xbar.valid ? 1 : 0) + (outreg.valid ? 1 : 0);
+  -> issued = count + (credit ? 1 : 0) + (credit_in ? 1 : 0) + (xbar.valid ? 1 : 0)
+              + (outreg.valid ? 1 : 0);
 
 invariant "link never stalls while active with an empty buffer"
   stuck < STUCK_MAX;
@@ -328,6 +353,9 @@ liveness "a flit can always still move"
 
 cover "credit reaches an inactive transmitter"
   credit & b.sync2 & !(a.up & a.up_in_q);
+
+cover "registered credit discarded by an inactive transmitter"
+  credit_in & a.unit & a.sync2 & !(a.up & a.up_in_q);
 
 cover "flit reaches an inactive receiver"
   outreg.valid & a.sync2 & b.unit & !(b.up & b.up_in_q);

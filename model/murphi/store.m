@@ -4,12 +4,12 @@ const
   TXNS : 2;
   CHUNKS : 4;
   SKID : 4;
-  WAIT_MAX : 5;
+  WAIT_MAX : 6;
 
-  -- arbiter pipeline stages ahead of the pick register
+  -- registered arbiter stages between the bitmap and the pick register (1 or 2)
   ARB_STAGES : 2;
 
-  -- the pick checks the candidate against the bitmap of its own cycle
+  -- the pick checks the winner against the bitmap of its own cycle
   PICK_RECHECK : false;
 
   -- flush clears the whole port (every entry, pick, reads and skid buffer)
@@ -47,14 +47,28 @@ var
   eject_chunk : chunk_t;
   eject_word : word_t;
 
+  -- write register
+  write_valid : boolean;
+  write_txn : txn_t;
+  write_chunk : chunk_t;
+  write_word : word_t;
+
   -- store
   up : boolean;
   bitmap : array [txn_t] of array [chunk_t] of boolean;
   bank : array [txn_t] of array [chunk_t] of word_t;
   meta_line : array [txn_t] of word_t;
+
+  -- arbiter
   last : txn_t;
-  cand_valid : boolean;
-  cand : txn_t;
+  recompute : boolean;
+  refresh : boolean;
+  stage_valid : boolean;
+  stage : txn_t;
+  winner_valid : boolean;
+  winner : txn_t;
+
+  -- read
   line_valid : boolean;
   line : txn_t;
   next_read : chunk_t;
@@ -179,8 +193,13 @@ begin
       bitmap[t][k] := false;
     end;
   end;
-  cand_valid := false;
-  undefine cand;
+  last := TXNS-1;
+  recompute := false;
+  refresh := false;
+  stage_valid := false;
+  undefine stage;
+  winner_valid := false;
+  undefine winner;
   line_valid := false;
   undefine line;
   undefine next_read;
@@ -204,6 +223,11 @@ begin
   if eject_valid then
     if eject_txn = t then
       eject_word := OLD;
+    endif;
+  endif;
+  if write_valid then
+    if write_txn = t then
+      write_word := OLD;
     endif;
   endif;
   if read_valid then
@@ -268,6 +292,10 @@ begin
   undefine eject_txn;
   undefine eject_chunk;
   undefine eject_word;
+  write_valid := false;
+  undefine write_txn;
+  undefine write_chunk;
+  undefine write_word;
   up := true;
   for t : txn_t do
     for k : chunk_t do
@@ -278,7 +306,6 @@ begin
     txn_state[t] := FREE;
     picked[t] := false;
   end;
-  last := TXNS-1;
   clear_port();
   disturbed := false;
   undefine rel_txn;
@@ -306,24 +333,30 @@ var
   head : beat_t;
   issue : boolean;
   last_read : boolean;
-  pick : boolean;
-  pick_txn : txn_t;
-  found : boolean;
-  winner : txn_t;
-  write : boolean;
   flush : boolean;
+  link_up : boolean;
   wipe : boolean;
+  take_valid : boolean;
+  take_txn : txn_t;
+  take : boolean;
+  found : boolean;
+  next_winner : txn_t;
+  arrival : boolean;
+  accept : boolean;
+  changed : boolean;
+  flushed : array [txn_t] of boolean;
   work : boolean;
   t : txn_t;
   k : chunk_t;
 begin
   flush := action = 3;
-  wipe := !up | action = 5 | (flush & FLUSH_CLEARS_ALL);
+  link_up := up & action != 5 & !(flush & FLUSH_CLEARS_ALL);
+  wipe := !link_up;
 
-  -- release port
-  rel_valid := up & skid_count > 0;
+  -- release port, forced low in the reset cycle
+  rel_valid := up & action != 5 & skid_count > 0;
   pop := rel_valid & ready;
-  if mid_line & ready & up & !rel_valid then
+  if mid_line & ready & up & action != 5 & !rel_valid then
     error "gap inside a line while rel_ready is high";
   endif;
   mid_line := false;
@@ -353,35 +386,55 @@ begin
   endif;
 
   -- read issue into a free skid slot
-  issue := up & line_valid & skid_count + (read_valid ? 1 : 0) < SKID;
+  issue := line_valid & skid_count + (read_valid ? 1 : 0) < SKID;
   last_read := issue & next_read = CHUNKS-1;
 
-  -- arbiter and pick
-  winner := arbitrate(found);
-  pick := false;
+  -- pick from the last arbiter register
   if ARB_STAGES = 1 then
-    pick := found & (!line_valid | last_read);
-    pick_txn := winner;
-  elsif cand_valid & (!line_valid | last_read) & (!PICK_RECHECK | complete(cand)) then
-    pick := true;
-    pick_txn := cand;
-  endif;
-  if pick & !all_set(pick_txn) then
-    error "picked an incomplete line";
-  endif;
-  if pick & picked[pick_txn] then
-    error "line picked twice";
-  endif;
-
-  -- chunk arrival from the device output register
-  write := eject_valid & up;
-  if write then
-    if bitmap[eject_txn][eject_chunk] | (line_valid & line = eject_txn) then
-      write := false;
+    take_valid := stage_valid;
+    if stage_valid then
+      take_txn := stage;
+    endif;
+  else
+    take_valid := winner_valid;
+    if winner_valid then
+      take_txn := winner;
     endif;
   endif;
-  if write & issue & line = eject_txn & next_read = eject_chunk then
-    error "read and write of one word in one cycle";
+  take := false;
+  if take_valid & link_up & (!line_valid | last_read) then
+    take := !PICK_RECHECK | complete(take_txn);
+  endif;
+  if take then
+    if !all_set(take_txn) then
+      error "picked an incomplete line";
+    endif;
+    if picked[take_txn] then
+      error "line picked twice";
+    endif;
+  endif;
+
+  -- first arbiter stage, on the bitmap and priority of this cycle
+  next_winner := arbitrate(found);
+
+  -- chunk judged in cycle E
+  arrival := eject_valid & link_up;
+  if arrival & line_valid then
+    if line = eject_txn then
+      arrival := false;
+    endif;
+  endif;
+  accept := false;
+  if arrival then
+    accept := !bitmap[eject_txn][eject_chunk];
+  endif;
+  changed := arrival | take | wipe | flush;
+
+  -- the meta word is written by every chunk and read by every beat of its line
+  if write_valid & issue then
+    if line = write_txn then
+      error "read and write of one word in one cycle";
+    endif;
   endif;
 
   -- progress watch
@@ -398,6 +451,11 @@ begin
   else
     wait := 0;
   endif;
+
+  -- entries a flush of incomplete entries would clear
+  for u : txn_t do
+    flushed[u] := flush & !FLUSH_CLEARS_ALL & any_bit(u) & !complete(u);
+  end;
 
   -- edge: skid buffer
   if pop then
@@ -433,48 +491,76 @@ begin
     undefine read;
   endif;
 
-  -- edge: pick clears the entry
-  if pick then
+  -- edge: pick register and priority
+  if take then
     line_valid := true;
-    line := pick_txn;
+    line := take_txn;
     next_read := 0;
-    last := pick_txn;
-    picked[pick_txn] := true;
-    for c : chunk_t do
-      bitmap[pick_txn][c] := false;
-    end;
+    last := take_txn;
+    picked[take_txn] := true;
   endif;
-  if ARB_STAGES = 2 then
-    cand_valid := found;
-    if found then
-      cand := winner;
+
+  -- edge: arbiter registers, each loaded only after a change
+  if ARB_STAGES = 2 & refresh then
+    winner_valid := stage_valid;
+    if stage_valid then
+      winner := stage;
     else
-      undefine cand;
+      undefine winner;
     endif;
   endif;
+  if recompute then
+    stage_valid := found;
+    if found then
+      stage := next_winner;
+    else
+      undefine stage;
+    endif;
+  endif;
+  refresh := ARB_STAGES = 2 & recompute;
+  recompute := changed;
 
-  -- edge: flush of incomplete entries, ahead of this cycle's write
-  if flush then
-    for u : txn_t do
-      if any_bit(u) & !complete(u) then
-        if txn_state[u] = OUTSTANDING then
-          error "flush cleared a line of an outstanding read";
-        endif;
-        for c : chunk_t do
-          bitmap[u][c] := false;
-        end;
+  -- edge: macro write from the write register
+  if write_valid then
+    bank[write_txn][write_chunk] := write_word;
+    meta_line[write_txn] := write_word;
+  endif;
+
+  -- edge: flush of incomplete entries, ahead of this cycle's bit
+  for u : txn_t do
+    if flushed[u] then
+      if txn_state[u] = OUTSTANDING then
+        error "flush cleared a line of an outstanding read";
       endif;
+      for c : chunk_t do
+        bitmap[u][c] := false;
+      end;
+    endif;
+  end;
+
+  -- edge: bitmap bit and write register
+  if accept then
+    bitmap[eject_txn][eject_chunk] := true;
+    picked[eject_txn] := false;
+    write_valid := true;
+    write_txn := eject_txn;
+    write_chunk := eject_chunk;
+    write_word := eject_word;
+  else
+    write_valid := false;
+    undefine write_txn;
+    undefine write_chunk;
+    undefine write_word;
+  endif;
+
+  -- edge: the pick clears its entry
+  if take then
+    for c : chunk_t do
+      bitmap[take_txn][c] := false;
     end;
   endif;
 
-  -- edge: bank and meta write
-  if write then
-    bank[eject_txn][eject_chunk] := eject_word;
-    meta_line[eject_txn] := eject_word;
-    bitmap[eject_txn][eject_chunk] := true;
-    picked[eject_txn] := false;
-  endif;
-
+  -- edge: port cleared by a reset, a link drop or the flush
   if wipe then
     if flush & FLUSH_CLEARS_ALL then
       for u : txn_t do
