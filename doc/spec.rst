@@ -891,4 +891,33 @@ deadlock, and ``make model`` runs them.
 Findings
 --------
 
-.. (to be filled: what the models found, what their writer had to decide, what each model leaves out, and the test made from each counterexample)
+The link model has one sender and one receiver at depths 2, 3 and 5, with the
+registered credit pin, both ``up`` levels, enable changes and a reset at either
+end, and flits in flight. The store model has two TxnIDs and four chunks a line
+in any order, the write stage, both arbiter stages, a skid buffer of four,
+``rel_ready`` stalls, the device link drop and the flush. Their runs, state
+counts and what each leaves out are in the models' own README. They found:
+
+* ``up_out`` must stay low at least as many cycles as the receiver waits before
+  it forgets its issued credits. With a hold of three, credits registered into
+  an inactive sender are lost for good and the link deadlocks. Four and four
+  have one cycle of margin over the last flit in flight.
+* ``tx_valid`` must not be gated by the link state, or a flit granted in the
+  cycle that ``enable`` falls is lost (design review, row R2).
+* With the registered credit pin a link grants every cycle at depth 5, and at
+  depth 4 it has no credit one cycle in five.
+* A skid buffer of two leaves a gap inside a line, and three is the least that
+  does not (row R1).
+* A flush of incomplete entries alone leaves a complete line of an abandoned
+  TxnID, which is later delivered as the data of the reissued read. The flush
+  now empties the whole port (row R11).
+* The release arbiter's winner register still names the line just picked for
+  two cycles after the pick. Lines of four chunks cannot be taken twice, but the
+  margin is one cycle, so the arbiter must not lose a stage.
+
+Each counterexample is written out step by step beside the models, and the
+testbench replays them in the runs link_toggle (hold and forget, ungated
+``tx_valid``), workload (rate at depth 5), release_ready (skid depth) and
+store_recovery (flush). ``make model-break`` shows each model's main check
+firing on a broken rule, and ``make model-hazards`` shows each rejected
+alternative failing.
