@@ -8,7 +8,7 @@ or resource. How the block works, and where its numbers come from, is in
 *Joliet-XP specification*.
 
 The block has one parameter, ``DEPTH``, the number of slots in each mesh input
-buffer (default 4, legal 3 to 5). A testbench reads it from the ``ID``
+buffer (5 in this design, legal 3 to 5). A testbench reads it from the ``ID``
 register rather than setting it.
 
 
@@ -180,8 +180,8 @@ neighbour on that side, and ``tx`` what it sends.
    * - ``tx_credit``
      - in
      - 1
-     - one pulse per credit from the neighbour, usable in the cycle it
-       arrives
+     - one pulse per credit from the neighbour, registered on entry and
+       usable from the next cycle
    * - ``up_in``
      - in
      - 1
@@ -404,7 +404,52 @@ lines never interleave. ``rel_txnid``, ``rel_opcode``, ``rel_homenid`` and
 The port relies on the whole-line rule in *Joliet-XP specification*, section
 "Whole lines".
 
-.. (to be filled: clk cycles from devN_up_in falling to devN_rel_valid low, during which a beat can still be transferred)
+The store registers ``devN_up_in``, so ``rel_valid`` is low from the cycle
+after the one in which ``devN_up_in`` falls. A beat offered in the cycle in
+which ``devN_up_in`` falls is still transferred if ``rel_ready`` is high.
+
+Configuration port
+------------------
+
+The front end holds one request at a time. It raises the readies of a request
+at the ``axi_clk`` edge that first samples its valid (``cfg_awready`` and
+``cfg_wready`` together for a write, ``cfg_arready`` for a read), so a request
+is taken at the next edge at the earliest. A read and a write that wait
+together are taken in turn. ``cfg_bvalid`` or ``cfg_rvalid`` rises at the
+``axi_clk`` edge after the one that takes the request, which for a write is the
+edge that takes the last of AW and W. The front end takes the next request two
+edges after the response handshake, so a request takes at least four
+``axi_clk`` cycles.
+
+Call F the ``clk`` cycle that begins at the ``axi_clk`` edge that takes a
+request. The core domain acts on every request in F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Effect
+   * - Write of ``CTRL.enable``, ``NODE`` or ``CREDIT_LIMIT``
+     - The register loads at the end of F, and the core logic uses the new
+       value from F+1. A flit on the ``rx`` or ``inj`` pins in F+1 is routed
+       with the new ``NODE``, and credits on the pins follow the new limit
+       from F+2. Section "Resets and the first cycle after" gives the cycles
+       of ``up_out`` and of the first credit.
+   * - Write of a flush bit
+     - The store acts in F+1, as *Joliet-XP specification*, section "Flush
+       and recovery" gives.
+   * - Write of a counter
+     - The counter is cleared at the end of F and keeps the event it counts in
+       F.
+   * - Read
+     - Returns every register and counter as it stands in F. ``STATUS``
+       gives the link state of F-1.
+
+A counter counts an event two cycles after the cycle in which it was judged.
+For a route error that is the cycle in which the flit is on the pins, so a
+read taken in F includes a flit dropped in F-3 or earlier, and a counter write
+taken in F keeps a flit dropped in F-2 or later.
 
 
 Registers
@@ -457,7 +502,7 @@ read 0 and ignore writes.
 ID
 --
 
-Reset value ``0x4A58_0100 | DEPTH`` (``0x4A58_0104`` at depth 4).
+Reset value ``0x4A58_0100 | DEPTH`` (``0x4A58_0105`` at depth 5).
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +578,7 @@ Reset value ``0x0000_0000``.
 CREDIT_LIMIT
 ------------
 
-Reset value ``0x0022_0000 | DEPTH * 0x1111`` (``0x0022_4444`` at depth 4).
+Reset value ``0x0022_0000 | DEPTH * 0x1111`` (``0x0022_5555`` at depth 5).
 Each field is RW. A value written above the input's depth is stored, and read
 back, as that depth. A field of 0 stops credits to that input.
 
@@ -643,13 +688,10 @@ and the write changes nothing. The value of ``cfg_rdata`` with SLVERR has no
 meaning. A write takes effect in the ``clk`` domain a fixed number of cycles
 after it is accepted, and a read returns the value of one ``clk`` cycle.
 
-.. (to be filled: clk cycles from the acceptance of a write to the cycle in which CTRL, NODE and CREDIT_LIMIT take effect, and the clk cycle whose value a read returns)
-
-.. (to be filled: the response to a write to ID or STATUS, which changes nothing)
-
-.. (to be filled: whether cfg_awaddr and cfg_araddr bits [1:0] are ignored or a misaligned address returns SLVERR)
-
-.. (to be filled: axi_clk cycles from AW and W accepted to cfg_bvalid, and from AR accepted to cfg_rvalid, and how many requests the front end holds at once)
+A write to ``ID`` or ``STATUS`` returns OKAY and changes nothing. Bits [1:0]
+of ``cfg_awaddr`` and ``cfg_araddr`` are ignored, so an address that is not a
+multiple of four reaches the register of its word (0x00B is ``NODE``) and never
+returns SLVERR for that reason.
 
 
 Where requests meet
@@ -673,7 +715,8 @@ Router
    * - Flits from one input to one output
      - They leave in arrival order. Across inputs the order is free.
    * - A credit arrives on ``tx_credit`` in the cycle the output is requested
-     - It can be spent by a grant in that cycle.
+     - The pin is registered, so a grant can spend it in the next cycle at
+       the earliest.
    * - A flit whose route is illegal (U-turn, or E or W input to N or S)
      - Not written. ``ROUTE_ERR`` of its input adds one. Its slot stays free,
        so its credit is issued again.
@@ -740,7 +783,11 @@ Staging store
        bitmap, pick and skid buffer are cleared. Beats already taken are not
        sent again.
 
-.. (to be filled: the reset value of each arbiter's search start, for the six output arbiters and the two release arbiters)
+After a reset every output arbiter searches from input N, so it grants the
+requesting input with the lowest number first. A link drop leaves the search
+start unchanged. The release arbiters search from TxnID 0 after a reset, while
+``devN_up_in`` is low and after a flush, so the lowest complete TxnID is picked
+first.
 
 Registers
 ---------
@@ -800,6 +847,35 @@ until the logic behind it has left reset.
      - Passes unchanged.
      - Passes unchanged.
 
-.. (to be filled: clk cycles from rst_n rising to up_out rising, to the first credit and until an arriving flit is written, and axi_clk cycles from rst_n and from axi_rst_n rising until the front end accepts a request)
+.. list-table:: After a reset pin rises
+   :header-rows: 1
+   :widths: 45 55
 
-.. (to be filled: whether a write accepted before axi_rst_n fell has taken effect, and the cycle that decides it)
+   * - Event
+     - Cycle
+   * - An arriving flit is written
+     - From the third ``clk`` cycle after the one in which ``rst_n`` rises
+   * - First request taken after ``rst_n``
+     - The fourth ``axi_clk`` edge after ``rst_n`` rises, or the third for
+       the W of a write whose AW was taken before the reset
+   * - First request taken after ``axi_rst_n``
+     - The fifth ``axi_clk`` edge after ``axi_rst_n`` rises
+   * - ``up_out`` follows ``CTRL.enable``, which resets to 0
+     - F+2 of the write, and a rise only once ``up_out`` has been low four
+       cycles
+   * - First credit on ``rx_credit`` and ``inj_credit``
+     - F+3 of the write that sets ``CTRL.enable``, on every link whose
+       ``up_in`` is high
+
+The response of a request taken at an ``axi_clk`` edge is decided at the next
+``axi_clk`` edge. If ``rst_n`` falls between the two, the request completes
+with SLVERR, and a write has still acted in F before the reset clears its
+register. If ``rst_n`` falls before the edge that would take a request, its
+readies fall with it, and the request is held and completes with OKAY after
+the reset.
+
+A write whose AW and W were both taken before ``axi_rst_n`` fell takes effect
+in its cycle F and gets no response. The edge that takes the last of AW and W
+decides it, so a write that lacks either half when ``axi_rst_n`` falls changes
+nothing. The readies fall as soon as ``axi_rst_n`` falls, so a valid still
+held by the master at the next edge takes nothing.

@@ -490,12 +490,13 @@ a chunk judged in that cycle is dropped and counted, and the number of entries
 that held any chunk is added to the port's flush counter. A line that was
 leaving stops, and beats already taken are not sent again.
 
-The configuration write is acted on in the core domain in the cycle F that
-*Joliet-XP interface*, section "Configuration port" gives. The port is cleared
-at the end of F, and the number of entries that held a chunk at the start of F
-reaches the store's count output in F+1 and the counter one cycle later. A
-flush in a cycle in which the registered ``devN_up_in`` is low counts nothing,
-because the link drop has already emptied the port.
+The store acts on a flush one cycle after the configuration write, in F+1,
+where F is the cycle that *Joliet-XP interface*, section "Configuration port"
+gives. The port is cleared at the end of F+1, and the number of entries that
+held a chunk at the start of F+1 reaches the store's count output in F+2 and
+is added to the counter at the end of F+3. A flush in a cycle in which the
+registered ``devN_up_in`` is low counts nothing, because the link drop has
+already emptied the port.
 
 After a core reset of this stop, a drop of a device link, or a reset or enable
 change at any stop that may have lost flits toward this port, recover as
@@ -580,7 +581,10 @@ location after the first global placement. The ``axi_clk`` flops have chains of
 their own. The reset synchronizers are not scanned, and no chain ends on a
 synchronizer's first stage.
 
-.. (to be filled: which chains serve the axi_clk domain, and the chain lengths after stitching)
+After stitching, chain 1 holds the 77 ``axi_clk`` flops, and the other 15
+chains hold the ``clk`` flops, 637 or 638 each (9,564 in all). The chains are
+numbered from west to east after placement, so the number of the ``axi_clk``
+chain can move with the layout.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.

@@ -71,12 +71,12 @@ module axi_lite_slave (
     unit_rst_n <= rst_sync_n;
   end
 
-  // Withdraw the readies at once when the core domain enters reset
+  // Withdraw the readies at once when either domain enters reset
   // The registers alone would keep a ready high for up to one axi_clk cycle after
-  // rst_n falls, and the transfer would be accepted with the core in reset.
-  assign awready = awready_reg && core_up;
-  assign wready = wready_reg && core_up;
-  assign arready = arready_reg && core_up;
+  // a reset pin falls, and the transfer would be accepted by the next edge.
+  assign awready = awready_reg && core_up && rst_sync_n;
+  assign wready = wready_reg && core_up && rst_sync_n;
+  assign arready = arready_reg && core_up && rst_sync_n;
 
   // Handshakes
   assign aw_accept = awvalid && awready;
