@@ -150,16 +150,11 @@ module axi_lite_slave (
         end
 
         READ: begin
+          // The ready carries core_up, so a read is only taken with the core up
           if (ar_accept) begin
             arready_reg <= 1'b0;
-            if (core_up) begin
-              state <= REQUEST;
-              request <= 1'b1;
-            end else begin
-              state <= RESPONSE;
-              rvalid <= 1'b1;
-              response <= SLVERR;
-            end
+            state <= REQUEST;
+            request <= 1'b1;
           end else if (!core_up) begin
             state <= IDLE;
             arready_reg <= 1'b0;

@@ -36,3 +36,18 @@ scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
 reason = "configuration reset pin, synchronized on axi_clk by two flops with asynchronous clear"
+
+[[coverage.exclude]]
+module = "axi_lite_slave"
+text = ["if (!core_up || acknowledge) begin"]
+reason = "the core domain acknowledges in the first clk cycle of the request, so REQUEST never waits an axi_clk cycle"
+
+[[coverage.exclude]]
+module = "axi_lite_slave"
+text = ["default: begin"]
+reason = "no input leads the state register to an unused code"
+
+[[coverage.exclude]]
+module = "mesh_input"
+text = ["assign limit = (credit_limit > DEPTH_COUNT)"]
+reason = "CREDIT_LIMIT stores a written value above the depth as the depth, so the input never sees a larger limit"
