@@ -6,6 +6,9 @@ SIM     ?= poppy
 EQCHECK ?= eqcheck
 
 BUILD       ?= build
+
+# Hooks that the layout scripts source for the tool's own options
+export FLOW_TOOL_HOOKS := $(CURDIR)/tools/hooks
 RTL_SOURCES ?= $(wildcard rtl/*.sv)
 
 # Build the mesh port logic for the ECO's 515 ps, because the ECO may not change logic.
