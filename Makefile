@@ -31,14 +31,15 @@ define run_stage
 	@start=$$(date +%s); \
 	$(3) $(PNR) -exit flow/$(1).tcl > $(FLOW)/logs/$(1)$(2).log 2>&1 \
 		|| { tail -n 40 $(FLOW)/logs/$(1)$(2).log; echo "flow: $(1) failed, log in $(FLOW)/logs/$(1)$(2).log"; exit 1; }; \
-	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks)' $(FLOW)/logs/$(1)$(2).log || true; \
+	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|route|fill|final)' $(FLOW)/logs/$(1)$(2).log || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1)$(2) $$seconds s" >> $(FLOW)/logs/times.txt; \
 	echo "flow: $(1)$(2) done in $$seconds s"
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
-	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources
+	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources \
+	cts global-route detail-route final gds routed-picture layout signoff-layout signoff
 
 synth: $(NETLIST)
 
@@ -64,6 +65,57 @@ $(FLOW)/6_place.def: $(FLOW)/6_place.odb
 
 $(FLOW)/reports/timing_%.rpt: $(FLOW)/6_place.odb flow/report_timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(call run_stage,report_timing,_$*,MESH_BUDGET_PS=$*)
+
+# Clock tree, routing and the final views
+LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(FLOW_SDC)
+
+$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/clock_tree.tcl tools/hooks/clock_tree.tcl $(LATE_COMMON)
+	$(call run_stage,clock_tree)
+
+$(FLOW)/8_route.odb: $(FLOW)/7_cts.odb flow/global_route.tcl $(LATE_COMMON)
+	$(call run_stage,global_route)
+
+$(FLOW)/9_detail_route.odb: $(FLOW)/8_route.odb flow/detail_route.tcl $(LATE_COMMON)
+	$(call run_stage,detail_route)
+
+$(FLOW)/10_final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef &: \
+		$(FLOW)/9_detail_route.odb flow/final.tcl $(LATE_COMMON)
+	$(call run_stage,final)
+
+# Stream the cells' layouts into the routed design
+# The staging macros have no layout and stay empty.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/merge_gds.py
+	@echo "flow: gds started"
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py \
+		> $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }; \
+	grep -E '^gds' $(FLOW)/logs/gds.log || true; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "gds $$seconds s" >> $(FLOW)/logs/times.txt; \
+	echo "flow: gds done in $$seconds s"
+
+$(FLOW)/joliet_xp_routed.png: $(FLOW)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
+
+cts: $(FLOW)/7_cts.odb
+
+global-route: $(FLOW)/8_route.odb
+
+detail-route: $(FLOW)/9_detail_route.odb
+
+final: $(FLOW)/10_final.odb
+
+gds: $(FLOW)/final.gds
+
+routed-picture: $(FLOW)/joliet_xp_routed.png
+
+layout: $(FLOW)/final.gds $(FLOW)/joliet_xp_routed.png
+
+# Timing, clocks and layout of the routed block, without the long checks
+signoff-layout: $(FLOW)/final.def $(FLOW)/final.gds
+	$(SIGNOFF) run signoff/joliet_xp.toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff/backend -j 4
 
 floorplan: $(FLOW)/1_floorplan.odb
 
@@ -135,3 +187,9 @@ check-floorplan-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
 
 check-floorplan-wrong-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-floorplan-wrong FLOW_CHECK_DEF=$<
+
+# Full sign-off of the routed block, then the project's own checks
+# Run it from a clean checkout: make rebuilds every stage from the RTL first.
+signoff: $(FLOW)/final.def $(FLOW)/final.gds
+	$(SIGNOFF) run signoff/joliet_xp.toml -j 8 --out $(BUILD)/signoff/joliet_xp
+	$(MAKE) --no-print-directory own-checks

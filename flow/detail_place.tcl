@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 5_scan_stitch
 set block [ord::get_db_block]
 
+# Put a buffer on every port
+# The block's edge then sees one known cell, and the repairs keep these.
+buffer_ports
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en, which reaches every flop.
 estimate_parasitics -placement

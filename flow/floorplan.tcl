@@ -66,6 +66,43 @@ foreach column {0 1 2} {
   set x [expr {$core_right - $macro_width - (2 - $column) * $pitch}]
   lappend store0_columns [snap_down $x $site_width $core_left]
 }
+# Keep the pins of each column clear of the M5 tracks
+# Where an M5 track passes within a few nanometres of a pin's edge, the
+# router drops a via there whose M4 end reaches the macro's own supply
+# stripes. Each column therefore moves by whole sites, inward, until the
+# nearest tracks stand at least pin_track_clearance outside its pins.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set pin_box [[$master findMTerm rclk] getBBox]
+set pin_low [expr {double([$pin_box xMin]) / $dbu}]
+set pin_high [expr {double([$pin_box xMax]) / $dbu}]
+proc clear_of_tracks {x orient step} {
+  global m5_tracks pin_low pin_high macro_width site_width dbu pin_track_clearance
+  for {set move 0} {$move < 8} {incr move} {
+    set left [expr {$x + $move * $step}]
+    if {$orient eq "MY"} {
+      set low [expr {$left + $macro_width - $pin_high}]
+      set high [expr {$left + $macro_width - $pin_low}]
+    } else {
+      set low [expr {$left + $pin_low}]
+      set high [expr {$left + $pin_high}]
+    }
+    set clear 1
+    foreach track $m5_tracks {
+      set at [expr {double($track) / $dbu}]
+      if {$at > $low - $pin_track_clearance && $at < $high + $pin_track_clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $left
+    }
+  }
+  error "floorplan: no column position near $x keeps the pins off the M5 tracks"
+}
+set store0_columns [lmap x $store0_columns {clear_of_tracks $x $store0_orient -$site_width}]
+set store1_columns [lmap x $store1_columns {clear_of_tracks $x $store1_orient $site_width}]
+
 puts "floorplan: macro rows at [lmap y $macro_rows {format %.3f $y}] um"
 puts "floorplan: store 0 columns at [lmap x $store0_columns {format %.3f $x}] um"
 puts "floorplan: store 1 columns at [lmap x $store1_columns {format %.3f $x}] um"

@@ -28,6 +28,11 @@ set view {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 }
+
+# Draw the wires too on a routed layout
+if {[info exists ::env(PICTURE_ROUTES)]} {
+  append view "gui::set_display_controls {Shape Types/Routing/*} visible true\n"
+}
 append view "save_image -resolution 0.2 $image_file\n"
 gui::show $view false
 puts "picture: $image_file"

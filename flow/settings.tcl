@@ -29,6 +29,7 @@ set macro_channel 6.480
 set macro_halo_x 3.240
 set macro_halo_y 1.080
 set macro_row_grid 2.160
+set pin_track_clearance 0.010
 set store0_orient R0
 set store1_orient MY
 
@@ -60,6 +61,26 @@ set scan_exclude_pattern {u_rst_}
 set repair_mesh_budget_ps 515
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Corners
+set timing_corners {ss SS ff FF}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 20
+set macro_store_buffer BUFx24_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 15
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustments {M2-M7 0.25}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Timing report
 set mesh_budget_variable MESH_BUDGET_PS
