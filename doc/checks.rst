@@ -7,8 +7,9 @@ of ``axi_clk``, the others are on ``clk``), resets every handshake output
 through the reset synchronizers, and is built from ASAP7 cells in RVT and LVT.
 The checks below cover what the sign-off does not measure: that each chain
 shifts end to end on the placed netlist, that no control output is unknown
-after reset, how many cells are SLVT, and the utilization of the placed and
-routed block. Their scripts are in ``scripts/`` and their testbenches and bad
+after reset, how many cells are SLVT, the utilization of the placed and
+routed block, the clock trees of each register group and of the macros, and
+routed timing at the mesh budget of the ECO. Their scripts are in ``scripts/`` and their testbenches and bad
 inputs in ``tests/cases/``.
 
 Each check prints its progress as it runs, ends with a line ``NAME: PASS`` or
@@ -36,6 +37,14 @@ input and passes only if the check fails there for the expected reason.
    * - ``utilization``
      - ``build/flow/6_place.odb`` and the routed database
      - both databases exist and report their utilization
+   * - ``clock-report``
+     - ``build/flow/10_final.odb``, ``final.spef`` and ``final.v``
+     - the clock trees keep the limits of the table in `Clock report`_ at SS,
+       FF and TT
+   * - ``timing-515``
+     - the same files, ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - no negative setup or hold slack at SS or FF in ``func`` at a mesh
+       budget of 515 ps
    * - ``own-checks``
      - all of the above
      - every check and every ``-wrong`` target passes
@@ -174,10 +183,312 @@ either database is missing or cannot be read. It sets no limit on the figures,
 which are held to their targets by the floorplan check and the sign-off.
 
 
+
+Clock report
+============
+
+The sign-off measures skew and insertion delay on the registers of one
+hierarchy level, without the macros and without the registers' roles. Both
+clock trees of Joliet-XP and the macro branch are therefore measured here.
+``scripts/clock_report.tcl`` reads the final database, the extracted
+parasitics and ``constraints/func.sdc`` with propagated clocks, one corner a
+session as the sign-off does, because several corners in one session mix
+their latencies. ``make clock-report`` runs it at SS, FF and TT
+(``CLOCK_CORNERS``). The log of each corner is in ``build/checks/clock_report/``.
+
+The arrival of a clock pin is taken midway between its early and late arrival,
+which removes the 5% derates. The report groups the clock pins as follows:
+
+.. list-table:: Groups
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Clock pins
+   * - ``clk``
+     - every flop on the rising edge of ``clk``
+   * - ``axi_clk``
+     - every flop on the rising edge of ``axi_clk``
+   * - ``macros``
+     - ``rclk`` and ``wclk`` of the 18 ``fakeregfile_128x64`` macros
+   * - ``clk ports``, ``axi_clk ports``
+     - the flops whose data pin is reached from an input port, or whose
+       output reaches an output port through logic
+
+Clocks, resets and ``scan_en`` are not counted as port paths. The resets
+reach only the synchronizers, under a bound that ignores clock latency, and
+``scan_en`` is held by case analysis. For each group the check prints the
+least, mean and greatest arrival and the skew (greatest minus least). It also
+prints the difference of the two trees' means, the macros' lead (the ``clk``
+register mean minus a macro pin's arrival) and the worst clock-pin slew.
+
+The limits are set at the top of the script:
+
+.. list-table:: Limits
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Limit
+     - Corners
+   * - Port registers, spread and distance from their clock's mean
+     - 5% of the period, at least 30 ps (47.2 ps on ``clk``, 94.3 ps on
+       ``axi_clk``)
+     - every corner
+   * - ``clk`` mean minus ``axi_clk`` mean
+     - 10 ps either way
+     - SS
+   * - Macro lead
+     - at least 0 ps
+     - every corner
+   * - Clock-pin slew of every register and macro
+     - 60 ps
+     - TT
+
+The port limit follows the rule that the specification sets for ASAP7 in the
+sign-off's clock check (``signoff help timing``). A corner fails if any limit
+fails, and the check fails if any corner fails. Set ``CLOCK_LIMITS`` to a Tcl
+file that sets other limits.
+
+``make clock-report-wrong`` runs the check with
+``tests/cases/clock_report_tight_limits.tcl``, which asks for a macro lead of
+400 ps. No tree can give that, because the lead is always less than the
+``clk`` mean itself. The target passes only if the macro lead, and no other
+limit, fails at every corner.
+
+Clock margins
+-------------
+
+These figures were printed by ``make clock-report`` on the final database of
+commit 74ff9ed. All times are in ps.
+
+.. list-table:: Clock trees
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - FF
+     - TT
+   * - ``clk`` insertion delay (least, mean, greatest)
+     - 238.0, 244.1, 249.1
+     - 142.7, 147.5, 157.2
+     - 177.9, 182.1, 189.9
+   * - ``clk`` skew
+     - 11.1
+     - 14.6
+     - 12.0
+   * - ``axi_clk`` insertion delay
+     - 241.7, 243.3, 244.7
+     - 135.2, 136.5, 139.0
+     - 173.7, 175.3, 177.8
+   * - ``axi_clk`` skew
+     - 3.0
+     - 3.8
+     - 4.1
+   * - Macro clock pins
+     - 168.6, 181.9, 193.5
+     - 111.5, 124.3, 135.2
+     - 132.2, 145.0, 156.0
+   * - Macro skew
+     - 24.9
+     - 23.7
+     - 23.8
+   * - ``clk`` mean minus ``axi_clk`` mean
+     - 0.8
+     - 11.0
+     - 6.8
+   * - Macro lead over the ``clk`` mean (least, greatest)
+     - 50.5, 75.4
+     - 12.3, 36.0
+     - 26.1, 49.8
+   * - ``clk`` port registers (6,077), spread
+     - 10.6
+     - 11.7
+     - 8.7
+   * - ``clk`` port registers, farthest from the mean
+     - 5.6
+     - 6.8
+     - 5.0
+   * - ``axi_clk`` port registers (78), spread
+     - 3.0
+     - 3.8
+     - 4.1
+   * - Worst clock-pin slew
+     - 54.8
+     - 41.1
+     - 44.2
+
+No macro is on a port path. Every limit passes at every corner.
+
+The port budgets count from the mean arrival of each clock's registers. A
+port register that is clocked ``d`` after the mean loses ``d`` of hold slack
+on an input path and ``d`` of setup slack on an output path, and a register
+clocked early loses the same on the other check. With 6.8 ps at most, the
+trees use less than a sixth of the 47.2 ps that the limit allows.
+
+The two trees are timed together with aligned edges. The flow delays the
+``axi_clk`` root with buffers of about 15 ps until its mean is within half a
+buffer of the ``clk`` mean at SS, so 0.8 ps remain there. The ``axi_clk`` tree
+speeds up more than the ``clk`` tree from SS to FF, and is 11.0 ps ahead at
+FF. That gap is reported but not held to a limit, because the paths between
+the two clocks keep at least 25.8 ps of hold slack at FF.
+
+The macros need 50 ps of hold on their address, data, mask and enable pins
+at every corner, because their Liberty has a typical view only. Every hold check
+also carries 8 ps of uncertainty. A path from a ``clk`` register into a macro
+therefore needs a least delay of
+
+  clock-to-output + wire and logic >= 50 + 8 - lead
+
+before on-chip variation. A macro clocked at the register mean would need
+58 ps of delay on every data, mask and address bit, which means rows of hold
+buffers in front of each macro. The macro branch starts at the ``clk`` port
+beside the first buffer of the register tree, so the macros are clocked ahead
+of the registers at every corner. The lead is smallest at FF (12.3 ps), where
+the flop's clock-to-output (46.0 ps, taken early) covers most of the rest,
+and the worst macro hold slack is 11.2 ps (``wdata_in[41]`` of
+``u_store0.u_ram_b3_lo.u_macro``). The lead costs setup on the paths into the
+macros and gives it back on the paths out of them, which start with the
+macros' 218 ps clock-to-output. A negative lead would add its size to every
+macro hold requirement, so its limit is 0 ps at every corner.
+
+
+Routed timing at the ECO budget
+===============================
+
+The ECO may not change logic, so the routed block must already meet timing
+with the mesh budget of 515 ps that the ECO brings. ``scripts/timing_check.tcl``
+reads the final database, the extracted parasitics and one mode's SDC with
+propagated clocks, at one corner a session. It prints the worst setup and
+hold slack, their total negative slack and the number of failing endpoints,
+and writes the five worst endpoints of each path group and the worst path of
+each kind to a report next to its log in ``build/checks/timing_515/``.
+
+``make timing-515`` runs it in six sessions:
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mode
+     - Mesh budget
+     - Role
+   * - ``func``
+     - 515 ps
+     - decides the check at SS and FF
+   * - ``func``
+     - 425 ps
+     - reported, the budget of the constraints and of the sign-off
+   * - ``shift``
+     - none
+     - reported
+
+The check fails on any negative setup or hold slack in ``func`` at 515 ps,
+and on a session that does not finish. ``TIMING_MESH_BUDGET`` sets the
+deciding budget and ``TIMING_CORNERS`` the corners.
+
+``make timing-515-wrong`` runs the same check at a mesh budget of 800 ps,
+which no layout can meet at a 943 ps period. The target passes only if the
+check fails with negative setup slack in ``func`` at 800 ps.
+
+On the final database of commit 74ff9ed the check printed:
+
+.. list-table:: Routed timing (ps)
+   :header-rows: 1
+   :widths: 12 10 8 12 12 10 12 12 12
+
+   * - Mode
+     - Budget
+     - Corner
+     - Setup
+     - TNS
+     - Failing
+     - Hold
+     - TNS
+     - Failing
+   * - ``func``
+     - 515
+     - SS
+     - 4.1
+     - 0.0
+     - 0
+     - 11.8
+     - 0.0
+     - 0
+   * - ``func``
+     - 425
+     - SS
+     - 44.6
+     - 0.0
+     - 0
+     - 11.8
+     - 0.0
+     - 0
+   * - ``shift``
+     -
+     - SS
+     - 5481.6
+     - 0.0
+     - 0
+     - 11.8
+     - 0.0
+     - 0
+   * - ``func``
+     - 515
+     - FF
+     - 181.3
+     - 0.0
+     - 0
+     - -0.4
+     - -0.4
+     - 1
+   * - ``func``
+     - 425
+     - FF
+     - 271.3
+     - 0.0
+     - 0
+     - -0.4
+     - -0.4
+     - 1
+   * - ``shift``
+     -
+     - FF
+     - 5718.9
+     - 0.0
+     - 0
+     - -0.4
+     - -0.4
+     - 1
+
+The check fails on that database. Setup at 515 ps holds with 4.1 ps at SS.
+One hold check misses by 0.4 ps at FF in both modes, from
+``mesh_w_rx_flit[87]`` into ``u_in_w.gen_slot[0].slot_flit[87]``:
+
+.. code-block:: text
+
+   135.0  135.0   clock network delay (propagated)
+     0.0  135.0 v input external delay
+    21.5  158.9 v input1390/Y (BUFx3_ASAP7_75t_R)
+     8.7  167.5 v u_in_w.gen_slot[0].slot_flit[87]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   159.2  159.2   clock network delay (propagated)
+     8.0  167.2   clock uncertainty
+     0.7  167.9   library hold time
+                 -0.4   slack (VIOLATED)
+
+The input delay counts from the register nearest the ``clk`` mean, taken
+early (135.0 ps), and the capturing register is taken late (159.2 ps). The
+input path therefore has to cover the 5% derates of the tree on both sides
+as well as the uncertainty. The flow's own final report, with both corners in
+one session, put the worst FF hold slack at 0.3 ps, against -0.4 ps with FF
+alone.
+
+
 Running every check
 ===================
 
-``make own-checks`` runs the seven targets one after the other, continues past
-a failure, and ends with a line such as ``7 passed, 0 failed``. It fails if any
-target failed. Note that ``utilization`` fails until the flow writes a routed
+``make own-checks`` runs the eleven targets one after the other, continues
+past a failure, and ends with a line such as ``11 passed, 0 failed``. It fails
+if any target failed. Note that ``utilization`` fails until the flow writes a routed
 database.

@@ -5,7 +5,8 @@ include tools/sim.mk
 CHECKS := $(BUILD)/checks
 CHECK_SEED ?= 1
 
-.PHONY: scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization own-checks
+.PHONY: scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization own-checks \
+	clock-report clock-report-wrong timing-515 timing-515-wrong
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(BUILD)/flow/6_place.v
@@ -84,8 +85,100 @@ utilization:
 	if [ $$failed -ne 0 ]; then echo "utilization: FAIL"; exit 1; fi; \
 	echo "utilization: PASS"
 
+# Final database with its extracted parasitics
+FINAL_DB ?= $(BUILD)/flow/10_final.odb
+FINAL_SPEF ?= $(BUILD)/flow/final.spef
+FINAL_NETLIST ?= $(BUILD)/flow/final.v
+
+# Run a script on the final views, with $(1) its environment and $(2) its log
+final_session = $(1) FLOW_NETLIST=$(FINAL_NETLIST) $(PNR) -exit $(3) > $(2) 2>&1
+
+# Clock trees of the final database, one corner a session
+CLOCK_CORNERS ?= SS FF TT
+
+# $(call clock_report,NAME,WORK,LIMITS)
+clock_report = mkdir -p $(2); failed=0; \
+	for file in $(FINAL_DB) $(FINAL_SPEF) $(FINAL_NETLIST); do \
+		if [ ! -f $$file ]; then echo "$(1): no file $$file"; echo "$(1): FAIL"; exit 1; fi; done; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(2)/clock_report_$$corner.log; \
+		echo "$(1): $$corner, log in $$log"; \
+		if $(call final_session,CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) \
+			CLOCK_LIMITS=$(3),$$log,scripts/clock_report.tcl); then status=0; else status=1; fi; \
+		grep '^clock-report' $$log || true; \
+		if ! grep -q '^clock-report .*: macro lead ' $$log; then \
+			tail -n 20 $$log; echo "$(1): the report at $$corner did not finish"; failed=1; \
+		elif [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$(1): FAIL"; exit 1; fi; \
+	echo "$(1): PASS"
+
+clock-report:
+	@$(call clock_report,clock-report,$(CHECKS)/clock_report,)
+
+# Ask for a macro lead that no tree can give
+clock-report-wrong:
+	@mkdir -p $(CHECKS)/clock_report_wrong
+	@set -o pipefail; if ( $(call clock_report,clock-report,$(CHECKS)/clock_report_wrong,tests/cases/clock_report_tight_limits.tcl) ) \
+		| tee $(CHECKS)/clock_report_wrong/check.log; then \
+		echo "clock-report-wrong: the check passed tests/cases/clock_report_tight_limits.tcl"; \
+		echo "clock-report-wrong: FAIL"; exit 1; fi
+	@corners=$(words $(CLOCK_CORNERS)); \
+	failed=$$(grep -cE '^clock-report [A-Z]+: macro lead FAIL' $(CHECKS)/clock_report_wrong/check.log || true); \
+	others=$$(grep -E '^clock-report [A-Z]+: .* FAIL' $(CHECKS)/clock_report_wrong/check.log | grep -vc 'macro lead' || true); \
+	if [ "$$failed" != "$$corners" ] || [ "$$others" != 0 ]; then \
+		echo "clock-report-wrong: expected the macro lead alone to fail at $$corners corners," \
+			"it failed at $$failed with $$others other failures"; \
+		echo "clock-report-wrong: FAIL"; exit 1; fi
+	@echo "clock-report-wrong: PASS, the check failed on the macro lead at every corner"
+
+# Routed timing at the ECO's mesh budget, one corner and mode a session
+TIMING_MESH_BUDGET ?= 515
+TIMING_CORNERS ?= SS FF
+
+# $(call timing_check,NAME,WORK,BUDGET): func at BUDGET decides, func at 425 and shift are reported
+timing_check = mkdir -p $(2); failed=0; \
+	for file in $(FINAL_DB) $(FINAL_SPEF) $(FINAL_NETLIST); do \
+		if [ ! -f $$file ]; then echo "$(1): no file $$file"; echo "$(1): FAIL"; exit 1; fi; done; \
+	printf '%s: %-5s %6s %-6s %9s %10s %7s %9s %10s %7s  %s\n' $(1) mode budget corner \
+		"setup" "TNS" failing "hold" "TNS" failing ""; \
+	for corner in $(TIMING_CORNERS); do \
+		for run in func:$(3):checked func:425:reported shift:-:reported; do \
+			IFS=: read mode budget role <<< "$$run"; \
+			if [ $$role = reported ] && [ $$budget = $(3) ]; then continue; fi; \
+			name=$$mode; [ $$budget = - ] || name=$${name}_$$budget; name=$${name}_$$corner; \
+			if $(call final_session,TIMING_CORNER=$$corner TIMING_MODE=$$mode MESH_BUDGET_PS=$$budget \
+				TIMING_DB=$(FINAL_DB) TIMING_SPEF=$(FINAL_SPEF) TIMING_REPORT=$(2)/$$name.rpt \
+				FLOW_SDC=constraints/$$mode.sdc,$(2)/$$name.log,scripts/timing_check.tcl); \
+			then status=0; else status=1; fi; \
+			row=$$(grep '^timing row ' $(2)/$$name.log || true); \
+			if [ -z "$$row" ]; then \
+				tail -n 20 $(2)/$$name.log; echo "$(1): $$mode $$budget $$corner did not finish"; failed=1; continue; fi; \
+			set -- $${row\#timing row }; \
+			printf '%s: %-5s %6s %-6s %9.1f %10.1f %7d %9.1f %10.1f %7d  %s\n' $(1) "$$@" $$role; \
+			if [ $$status -ne 0 ] && { [ $$role = checked ] || ! grep -qE ' -[0-9]' <<< "$$row"; }; then failed=1; fi; \
+		done; \
+	done; \
+	echo "$(1): worst paths in $(2)/*.rpt"; \
+	if [ $$failed -ne 0 ]; then echo "$(1): FAIL"; exit 1; fi; \
+	echo "$(1): PASS"
+
+timing-515:
+	@$(call timing_check,timing-515,$(CHECKS)/timing_515,$(TIMING_MESH_BUDGET))
+
+# Run the check at a mesh budget of 800 ps, which no layout meets
+timing-515-wrong:
+	@mkdir -p $(CHECKS)/timing_515_wrong
+	@set -o pipefail; if ( $(call timing_check,timing-515,$(CHECKS)/timing_515_wrong,800) ) \
+		| tee $(CHECKS)/timing_515_wrong/check.log; then \
+		echo "timing-515-wrong: the check passed a mesh budget of 800 ps"; echo "timing-515-wrong: FAIL"; exit 1; fi
+	@if ! grep -qE '^timing-515: func +800 [A-Z]+ +-[0-9.]+ .* checked$$' $(CHECKS)/timing_515_wrong/check.log; then \
+		echo "timing-515-wrong: no setup miss at the 800 ps budget"; echo "timing-515-wrong: FAIL"; exit 1; fi
+	@echo "timing-515-wrong: PASS, the check failed on setup at a mesh budget of 800 ps"
+
 # Every check and its failure on a bad input
-OWN_CHECKS := scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization
+OWN_CHECKS := scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization \
+	clock-report clock-report-wrong timing-515 timing-515-wrong
 
 own-checks:
 	@passed=0; failed=0; failed_checks=""; \
