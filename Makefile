@@ -39,7 +39,7 @@ endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources \
-	cts global-route detail-route final gds routed-picture layout signoff-layout signoff
+	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture
 
 synth: $(NETLIST)
 
@@ -193,3 +193,10 @@ check-floorplan-wrong-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
 signoff: $(FLOW)/final.def $(FLOW)/final.gds
 	$(SIGNOFF) run signoff/joliet_xp.toml -j 8 --out $(BUILD)/signoff/joliet_xp
 	$(MAKE) --no-print-directory own-checks
+
+# Small picture of the routed block for the README, without wires, taps and fill
+doc/joliet_xp.png: $(FLOW)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/readme_picture.log 2>&1
+
+readme-picture: doc/joliet_xp.png

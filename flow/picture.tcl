@@ -12,13 +12,14 @@ foreach vt {R L SL} {
 read_lef $macro_lef
 read_def $def_file
 
-# Draw cells, macros and pins without the supply grid
+# Draw cells, macros and pins without the supply grid, taps and fill
 # The display settings work only inside the viewer, so they run through it.
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -33,6 +34,10 @@ set view {
 if {[info exists ::env(PICTURE_ROUTES)]} {
   append view "gui::set_display_controls {Shape Types/Routing/*} visible true\n"
 }
-append view "save_image -resolution 0.2 $image_file\n"
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+append view "save_image -resolution $resolution $image_file\n"
 gui::show $view false
 puts "picture: $image_file"
