@@ -46,9 +46,9 @@ eqcheck-synth-depth5: $(BUILD)/synth_depth5/joliet_xp.v
 	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/synth_depth5 5
 
 # Placed netlist with stitched scan chains, the last netlist of the flow in CI
-EQCHECK_FLOW_NETLIST ?= $(BUILD)/flow/5_scan_stitch.v
+EQCHECK_FLOW_NETLIST ?= $(BUILD)/flow/6_place.v
 
 .PHONY: eqcheck-flow
 
-eqcheck-flow: $(BUILD)/flow/5_scan_stitch.odb
+eqcheck-flow: $(BUILD)/flow/6_place.odb
 	$(EQCHECK_JOB) $(EQCHECK_FLOW_NETLIST) $(BUILD)/eqcheck/flow - scan
