@@ -38,7 +38,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
-	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources \
+	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture
 
 synth: $(NETLIST)
@@ -178,14 +178,16 @@ bench:
 signoff-sources:
 	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
 
-# The same checks on the globally placed and stitched design that CI builds
-early-ci: $(FLOW)/5_scan_stitch.def
+# The same checks on the placed design that CI builds
+# CI's flow runs through detailed placement, because the keep-out and
+# utilization targets hold only for legal placement.
+early-ci: $(FLOW)/6_place.def
 	$(SIGNOFF) run signoff/joliet_xp.toml --early $< --out $(BUILD)/signoff/early
 
-check-floorplan-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
+check-floorplan-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-floorplan FLOW_CHECK_DEF=$<
 
-check-floorplan-wrong-ci: $(FLOW)/5_scan_stitch.def scripts/check_floorplan.tcl
+check-floorplan-wrong-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-floorplan-wrong FLOW_CHECK_DEF=$<
 
 # Full sign-off of the routed block, then the project's own checks
@@ -200,3 +202,6 @@ doc/joliet_xp.png: $(FLOW)/final.def flow/picture.tcl
 		$(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/readme_picture.log 2>&1
 
 readme-picture: doc/joliet_xp.png
+
+# Placement for CI, without the timing reports
+place-ci: $(FLOW)/6_place.def

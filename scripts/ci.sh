@@ -36,10 +36,11 @@ step signoff-sources signoff run signoff/joliet_xp.toml --only "$SIGNOFF_CI_CHEC
 # Performance model
 step perf-model python3 model/perf_model.py
 
-# Flow through global placement, with its own checks
+# Flow through global placement, with its own checks, then detailed placement
 step flow make ci-flow
+step place make place-ci
 
-# Equivalence of the last netlist of that flow with the RTL
+# Equivalence of the placed netlist with the RTL
 step eqcheck make eqcheck-flow
 
 # Constraints and taps of the placed design

@@ -51,3 +51,13 @@ reason = "no input leads the state register to an unused code"
 module = "mesh_input"
 text = ["assign limit = (credit_limit > DEPTH_COUNT)"]
 reason = "CREDIT_LIMIT stores a written value above the depth as the depth, so the input never sees a larger limit"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_arprot", "cfg_awprot", "cfg_wstrb"]
+reason = "registers are whole 32-bit words: the byte offset, the protection type and the write strobes are ignored, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[3]", "cfg_wdata[7]", "cfg_wdata[11]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register has a field at these bits (reserved bits of CREDIT_LIMIT, and bits 24 to 31 of every register)"
