@@ -2,10 +2,13 @@ include = "signoff/joliet_xp.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/joliet_xp.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/joliet_xp.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
