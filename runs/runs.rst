@@ -62,6 +62,26 @@ placement parasitics.
      -
      -
      - 5,624 µm², 44.5% util.
+   * - r01
+     - 74ff9ed
+     - routed, GDS
+     - +45.9 ps
+     - +5.4 ps
+     - 0
+     - +0.3 ps (FF)
+     - 0
+     - 0
+     - 5,986 µm², 46.0% util.
+   * - f01
+     - 7838954
+     - full sign-off of r01
+     - +49.5 ps
+     -
+     - 0
+     - +1.4 ps (FF)
+     - 0
+     - 0
+     - 35,453 cells
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -132,3 +152,75 @@ endpoints at -20.4 ps under the 515 ps what-if, on the route compute from
      - 44.5% (194.6 x 131.2 µm)
 
 Hold at placement uses ideal clocks and is not meaningful before the tree.
+
+r01: clock tree, routing and GDS
+================================
+
+Both trees are built in one call. The ``axi_clk`` root gets six delay buffers,
+which bring its registers' mean arrival within 0.8 ps of ``clk``'s at SS. The
+macros' clock pins are taken off the tree and hung on a branch that starts
+beside the tree's first buffer, so they are clocked 50.5 to 75.4 ps ahead of
+the registers at SS and 12.3 to 36.0 ps at FF. After the tree the constraints
+are read again and setup is repaired at SS, and hold at SS and FF, against
+the 515 ps budget. 3,312 hold buffers were added, most of them at input ports,
+whose minimum input delay of 0 counts from the mean clock arrival.
+
+The first detailed route left 1,589 violations, all at store 0's inner macro
+columns, where an M5 track passed within 6 nm of the pin edges and its via
+reached the macro's own supply stripes. The floorplan now moves each macro
+column by whole sites until the nearest M5 tracks clear the pins by 10 nm,
+and the route ends with no violation. Sign-off's first run on it failed the
+port-buffer rule on 82 configuration ports, and ``buffer_ports`` was added to
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r01
+   * - setup at SS, 425 / 515 ps (flow extraction)
+     - +45.9 / +5.4 ps
+   * - hold at FF (two corners in one session)
+     - +0.3 ps
+   * - router violations, antenna
+     - 0, 0
+   * - utilization after routing
+     - 45.97%
+   * - cells after routing
+     - 35,453
+
+f01: first full sign-off
+========================
+
+The whole sign-off ran on r01 (``signoff run signoff/joliet_xp.toml -j 8
+--record``, 38 minutes). 25 checks passed, among them bench, coverage (100%
+of lines and branches with three exclusions), mutants (28 of 30, 17 of 20),
+equivalence, rtl, crossings, slack in both modes at SS, TT and FF (setup
++49.5 ps, hold +1.4 ps), clocks, electrical, routing, DRC and LVS. Three
+failed::
+
+    FAIL  structure  fail unread_input: 28 unread inputs not listed under [[allow]]
+    FAIL  gatesim    fail synth/test=random,seed=1: ... flit 1 from I1 left at S, route says W
+    FAIL  ir         fail drop/VDD: 13.057 % (at most 3), 91.4 mV at u_store0.u_ram_b3_lo.u_macro
+
+The unread inputs are the configuration port's byte offsets, protection type,
+write strobes and reserved data bits, which the interface ignores; they are
+now listed with that reason.
+
+The gate-level failures came from the simulator: it computed four AND terms
+of input pins in the netlists once at time 0 and never again, because the
+bench wrote those pins only through a virtual interface. The RTL has no such
+term, and the netlists are proved equal to it. The bench now copies each
+driven pin into a module variable by an event-controlled process, and all 48
+gate runs of each netlist passed in a trial with sign-off's own build.
+
+The static drop is 13% on each rail at 179 mW, of which the macros take 160
+mW: each SRAM's Liberty view charges 1.345 pJ on every clock edge (5.7 mW at
+1.06 GHz), and sign-off adds the limits' 3 mW to that. The feed was already
+over the whole length of every M9 strap, so the drop builds up in the lower
+grid, above all in the 0.12 µm M5 straps over the macros.
+
+The project's own timing check at 515 ps, with each corner loaded alone as
+sign-off does, found one hold miss of -0.4 ps at FF (``mesh_w_rx_flit[87]``
+into the west input's slot 0), which the flow's two-corner session had read as
++0.3 ps.
