@@ -750,12 +750,152 @@ recomputed at RTL freeze, when it joins the limits.
 Power
 -----
 
-The grid has M1/M2 rails, straps over the macros' M4 supply pins and a mesh up
-to M9, fed at the tile's bump pitch. Static IR drop must stay within 3% per
-rail (19 mV at 0.63 V), with 3 mW for each SRAM. The 54 mW of the 18 macros sits
-in the two macro arrays at about 7.6 W/mm² (27 mW over 35 x 100.8 µm), the
-first place to look for drop.
+Under the testbench's sustained workload the block draws 183 mW at the
+typical corner (0.7 V), so each rail carries 261 mA. The macros take 160 mW of
+it: each has 5.9 mW from its Liberty view and the 3 mW allowance of the limits,
+which is 12.7 mA from an outline of 8.36 x 33.6 µm (32 W/mm²). The standard
+cells take the other 23 mW (33 mA, under 2 W/mm²). Static drop must stay within
+3% of the supply on each rail, 21 mV. Sign-off feeds each rail over its block
+pins, the M9 straps, and takes a macro's current at the middle of its M4
+stripes, so the grid is built around the macro path.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Core, each rail
+     - Over each macro, each rail
+   * - M1, M2
+     - 0.018 µm rails on the cell rows
+     - none, the macro blocks M1 to M4
+   * - M4
+     - none
+     - the macro's own stripes, 0.096 µm every 0.768 µm
+   * - M5
+     - 0.12 µm every 5.4 µm
+     - four straps of 0.408 µm, 2.16 µm apart, at least 0.6 µm from the pins
+   * - M6
+     - 0.288 µm every 10.8 µm
+     - three straps of 0.288 µm, 10.8 µm apart, the outer ones 5.4 µm from
+       the macro's ends
+   * - M7
+     - 0.544 µm every 10.8 µm
+     - two straps of 0.544 µm, 4.18 µm apart
+   * - M8
+     - 1.6 µm every 5.4 µm
+     - the core's straps run on over the macro
+   * - M9, the pins
+     - 1.6 µm every 10.8 µm, 18 pins
+     - the core's straps run on over the macro
+
+The core straps stop 1 µm short of a macro, and its own straps take over. M8
+and M9 carry no signals, so they are dense, and every point lies within 2.7 µm
+of an M8 strap of each rail. M6 keeps the core's pitch over the macros
+because it is the only horizontal signal layer there, and M5 carries the
+current along the macro instead.
+
+Currents and drop
+~~~~~~~~~~~~~~~~~
+
+A macro's 12.7 mA comes down each of its two M7 straps (6.4 mA each) from the
+M8 straps that cross them, then spreads over three M6 straps (4.2 mA each, at
+most 2.1 µm sideways) into four M5 straps (3.2 mA each along the macro). A
+0.408 µm M5 strap has 1.13 Ω/µm. Between two M6 straps 10.8 µm apart it carries
+1.03 mA and drops I·R/8 = 1.6 mV, and the 6.6 µm end beyond the last M6 strap
+carries 0.63 mA and drops I·R/2 = 2.4 mV. The first grid's 0.12 µm straps
+(3.9 Ω/µm) would drop 5.4 mV and 8.0 mV in the same places.
+
+For the standard cells, each core M5 strap crosses a rail every 0.54 µm, and
+the V1 to V4 stack there (46 Ω) feeds 5.4 µm of rail. The busiest stack carries
+84 µA (3.9 mV), against 6.3 µA on average. It feeds the port buffers along the
+east edge, where the rails also carry the most current.
+
+The budget below divides the 21 mV between the parts of the path. The found
+columns come from the router's own power grid analysis of the routed database,
+with sign-off's cell powers, run once with each part made ideal. They give the
+drop that each part adds at the worst macro and at the worst standard cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Part of the path
+     - Budget
+     - Found, macro
+     - Found, cell
+   * - M8 with the V7 and V8 arrays
+     - 2 mV
+     - 1.0 mV
+     - 0.1 mV
+   * - M7 and V6
+     - 3 mV
+     - 2.5 mV
+     - 0.4 mV
+   * - M6 and V5
+     - 3 mV
+     - 1.3 mV
+     - 1.1 mV
+   * - M5
+     - 4 mV
+     - 2.3 mV
+     - 3.7 mV
+   * - M4 and V4
+     - 1 mV
+     - 0.3 mV
+     - 0.3 mV
+   * - V1 to V3 stacks
+     - 1 mV
+     - none
+     - 0.6 mV
+   * - M1 and M2 rails
+     - 7 mV
+     - none
+     - 6.1 mV
+   * - whole path
+     - 21 mV
+     - 7.3 mV
+     - 9.4 mV
+
+The parts of the cell path add up to more than the whole, because the mesh
+shares current between paths and the worst cell moves.
+
+Sign-off result
+~~~~~~~~~~~~~~~
+
+Sign-off's power and ir checks (``--only power,ir``) measured the layouts
+below. The last row is the layout that the flow builds now, with 36,222 cells
+after routing, at 183 mW, and its worst macro drops 6.9 mV. The rows above it
+ran at 179 mW with an earlier testbench, under which the input ports did not
+toggle. The first grid had M7 and M9 straps 21.6 µm apart, the last VDD strap on M7 at
+x = 177.6 µm, and 0.12 µm M5 straps over the macros. The east column's current
+therefore ran 7 to 14 µm along 0.288 µm M6 straps, and the worst macro saw
+91 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - VDD
+     - VSS
+     - Worst place
+   * - first grid
+     - 13.06% (91.4 mV)
+     - 13.21%
+     - macro u_store0.u_ram_b3_lo
+   * - this grid with M6 straps 1 µm from the macro's end, 179 mW
+     - 1.01% (7.1 mV)
+     - 0.89%
+     - macro u_store1.u_ram_b1_hi
+   * - this grid, 179 mW
+     - 0.98% (6.9 mV)
+     - 0.94% (6.6 mV)
+     - macro u_store1.u_ram_b1_hi
+   * - this grid, 183 mW
+     - 1.18% (8.2 mV)
+     - 1.24% (8.7 mV)
+     - port buffers near (189, 83) µm at the east edge
 
 Timing budget
 =============

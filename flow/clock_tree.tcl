@@ -153,7 +153,7 @@ set ::env(MESH_BUDGET_PS) $repair_mesh_budget_ps
 read_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 repair_hold
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]

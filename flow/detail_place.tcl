@@ -22,7 +22,7 @@ puts "repair: scan_en now drives $loads pins directly"
 # path harder than 425 ps, because the ECO may not change logic.
 set ::env(MESH_BUDGET_PS) $repair_mesh_budget_ps
 read_constraints
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # Legalize
 detailed_placement

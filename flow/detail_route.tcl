@@ -6,6 +6,39 @@ set ::clock_tree_built 1
 load_stage_corners 8_route
 set block [ord::get_db_block]
 
+# Keep V4 off the pin edge of each macro
+# The router otherwise joins pins of one net on the same macro by an M5 jumper
+# on the track just inside the pins, and the M4 ends of its vias come within
+# spacing of the macro's supply stripes and obstruction. A cut obstruction from
+# 0.034 to 0.13 um inside the edge leaves only the track outside the pins.
+set dbu [$block getDbUnitsPerMicron]
+set v4 [[ord::get_db_tech] findLayer V4]
+set near [expr {round(0.034 * $dbu)}]
+set far [expr {round(0.13 * $dbu)}]
+set keepouts 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 {
+      set left [expr {[$box xMin] + $near}]
+      set right [expr {[$box xMin] + $far}]
+    }
+    MY {
+      set left [expr {[$box xMax] - $far}]
+      set right [expr {[$box xMax] - $near}]
+    }
+    default {
+      error "route: no pin edge known for [$inst getName] in [$inst getOrient]"
+    }
+  }
+  odb::dbObstruction_create $block $v4 $left [$box yMin] $right [$box yMax]
+  incr keepouts
+}
+puts "route: V4 kept off the pin edge of $keepouts macros"
+
 # Route
 set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1

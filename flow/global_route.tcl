@@ -19,10 +19,15 @@ estimate_parasitics -global_routing
 report_corners "route before repair"
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 repair_hold
 puts "repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+
+# Repair the slew of the new delay cells
+# They drive weakly, and one of them came out 13 ps over its 320 ps limit at SS
+# once extracted, so this pass keeps 10% of each limit in hand.
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -10,16 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core mesh
-# Rails on M1 and M2 follow the rows. M5 and M6 feed the rails and the
-# macros, M7 to M9 spread the current from the block pins on M9.
+# Rails on M1 and M2 follow the rows, and M5 to M7 feed them from the M8 and
+# M9 mesh, whose M9 straps are the block pins. M8 and M9 carry no signals, so
+# they are dense: no point of the core lies more than 2.7 um from an M8 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,15 +32,32 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the macros' M4 supply pins
-# Their stripes run east to west every 0.384 um, so M5 straps cross them
-# all and join the core mesh on M6.
-define_pdn_grid -name staging_macros -macro -cells $macro_master \
-  -voltage_domains CORE -grid_over_boundary \
-  -halo [list $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo]
-add_pdn_stripe -grid staging_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_connect -grid staging_macros -layers {M4 M5}
-add_pdn_connect -grid staging_macros -layers {M5 M6}
+# Feed the macros from M8
+# The macros draw nine tenths of the block's current, and the drop analysis
+# takes it at the middle of their M4 stripes. Each macro gets two pairs of M7 straps that
+# take it straight down from M8, and wide M5 straps that carry it along the
+# macro between the M6 straps. M6 keeps the core's pitch, because it is the
+# only layer for signals that cross a macro column, and its three straps sit
+# 5.4 um from either end of the macro so that no M5 strap feeds a long stub.
+proc add_macro_grid {name orient m5_offset m7_offset} {
+  global macro_master pdn_macro_halo
+  define_pdn_grid -name $name -macro -cells $macro_master -orient $orient \
+    -voltage_domains CORE -grid_over_boundary \
+    -halo [list $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo]
+  add_pdn_stripe -grid $name -layer M5 -width 0.408 -spacing 0.096 -pitch 2.16 -offset $m5_offset
+  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.096 -pitch 4.18 -offset $m7_offset
+  add_pdn_connect -grid $name -layers {M4 M5}
+  add_pdn_connect -grid $name -layers {M5 M6}
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
+
+# Keep the M5 straps 0.6 um clear of the pin edge
+# Offsets count from the macro's left edge in either orientation, so the
+# mirrored store 1, whose pins face east, takes its straps further west.
+add_macro_grid staging_macros_west $store0_orient 1.0 1.2
+add_macro_grid staging_macros_east $store1_orient 0.5 1.8
 
 pdngen
 

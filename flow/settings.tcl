@@ -75,7 +75,11 @@ set macro_store_buffer BUFx24_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
-set hold_margin 5
+# Repair hold 12 ps past zero. Extraction took up to 9 ps from an input port's
+# hold at FF after repair at the global routes, and sign-off times each corner alone.
+set hold_margin 12
+# Repair setup past zero, since extraction and the single-corner sign-off move slack by a few ps
+set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
