@@ -740,8 +740,10 @@ tree.
 The figures are those of the floorplan stage on the synthesized netlist of
 run p04 (*Joliet-XP runs*). The die is 194.616 x 131.220 µm, a 3:2 outline on
 the site and row grid with a 2.16 µm margin to the core (190.296 x 126.900 µm,
-24,149 µm²). It reads 44.5% as placed, after setup repair, and 47.3% with a
-further 12% of growth. The plan's 200 x 133 µm came from a hand estimate of
+24,149 µm²). On the routed block of run r02 it reads 44.2% as placed and
+46.1% after the clock tree, hold repair and routing: the cells grew by 8.0%
+(from 5,568 to 6,016 µm²), within the 12% allowed, so the outline stands at
+RTL freeze. The plan's 200 x 133 µm came from a hand estimate of
 47,000 cells, and the smaller netlist moves the die in by about 3%.
 Repair and the clock tree grow an ASAP7 block by 8 to 24%, so the floorplan
 check reports utilization at placement and after routing, and the outline is

@@ -82,6 +82,16 @@ placement parasitics.
      - 0
      - 0
      - 35,453 cells
+   * - r02
+     - 25f4db5
+     - routed, GDS
+     - +46.2 ps
+     - +14.9 ps
+     - 0
+     - +7.1 ps (FF)
+     - 0
+     - 0
+     - 6,016 µm², 46.1% util.
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -224,3 +234,41 @@ The project's own timing check at 515 ps, with each corner loaded alone as
 sign-off does, found one hold miss of -0.4 ps at FF (``mesh_w_rx_flit[87]``
 into the west input's slot 0), which the flow's two-corner session had read as
 +0.3 ps.
+
+r02: power grid and hold margin
+===============================
+
+The grid was rebuilt from the currents that f01's drop analysis gave per
+segment (*Joliet-XP specification*, section "Power"): wider M5 straps and M6
+and M7 straps of their own over every macro, M7 at 10.8 µm, M8 at 5.4 µm and
+M9 at 10.8 µm with 18 pins a rail. A trial build read 1.18% and 1.24% of
+drop in sign-off, against 13.06% and 13.21% before. M6 over the macros kept
+the core's pitch, because a 5.4 µm pitch there raised global-route congestion
+over the stores from 180 to 826 and M6 is the only horizontal signal layer
+over a macro column.
+
+The hold margin rose from 5 to 12 ps and setup is repaired 10 ps past zero.
+At 10 ps a trial read -0.3 ps of FF hold after extraction, and at 15 ps it
+added about 2,750 cells. A trial with the new margins ended detailed routing
+with 6 violations, where the router joined pins of one net on a macro with
+an M5 jumper whose vias broke spacing to the macro's supply stripes. A V4 cut
+blockage just inside each macro's pin edge removed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r01
+     - r02
+   * - setup at SS, 425 / 515 ps (flow extraction)
+     - +45.9 / +5.4 ps
+     - +46.2 / +14.9 ps
+   * - hold at FF, flow / corner alone
+     - +0.3 / -0.4 ps
+     - +7.1 / +7.3 ps
+   * - detailed route time, violations
+     - 121 s, 0
+     - 32 s, 0
+   * - cells after routing, utilization
+     - 35,453, 45.97%
+     - 36,222, 46.09%
