@@ -39,7 +39,7 @@ endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
-	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture
+	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views
 
 synth: $(NETLIST)
 
@@ -176,7 +176,7 @@ bench:
 
 # Sign-off of the sources, the bench and its mutants
 signoff-sources:
-	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sources
+	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/sources
 
 # The same checks on the placed design that CI builds
 # CI's flow runs through detailed placement, because the keep-out and
@@ -192,7 +192,7 @@ check-floorplan-wrong-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 
 # Full sign-off of the routed block, then the project's own checks
 # Run it from a clean checkout: make rebuilds every stage from the RTL first.
-signoff: $(FLOW)/final.def $(FLOW)/final.gds
+signoff: $(FLOW)/final.def $(FLOW)/final.gds views
 	$(SIGNOFF) run signoff/joliet_xp.toml -j 8 --out $(BUILD)/signoff/joliet_xp
 	$(MAKE) --no-print-directory own-checks
 
@@ -205,3 +205,11 @@ readme-picture: doc/joliet_xp.png
 
 # Placement for CI, without the timing reports
 place-ci: $(FLOW)/6_place.def
+
+# Hand-off timing views, one corner a session, and the abstract
+VIEW_CORNERS := SS TT FF
+
+$(FLOW)/views/joliet_xp_%.lib: $(FLOW)/10_final.odb flow/views.tcl $(FLOW_SDC) $(LATE_COMMON)
+	$(call run_stage,views,_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
+
+views: $(foreach corner,ss tt ff,$(FLOW)/views/joliet_xp_$(corner).lib)

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-SIGNOFF_CI_CHECKS=${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants}
+SIGNOFF_CI_CHECKS=${SIGNOFF_CI_CHECKS:-lock,design,bench,mutants,coverage}
 log_dir=$BUILD/ci
 mkdir -p "$log_dir"
 
