@@ -35,20 +35,20 @@ $(BUILD)/synth/joliet_xp.v: $(SYNTH_INPUTS)
 $(BUILD)/synth_depth5/joliet_xp.v: $(SYNTH_INPUTS)
 	$(call synthesize,$(BUILD)/synth_depth5,5)
 
-.PHONY: synth-depth5 eqcheck-synth eqcheck-synth-depth5
+.PHONY: synth-depth5 equivalence-synth equivalence-synth-depth5
 
 synth-depth5: $(BUILD)/synth_depth5/joliet_xp.v
 
-eqcheck-synth: $(BUILD)/synth/joliet_xp.v
+equivalence-synth: $(BUILD)/synth/joliet_xp.v
 	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/synth -
 
-eqcheck-synth-depth5: $(BUILD)/synth_depth5/joliet_xp.v
+equivalence-synth-depth5: $(BUILD)/synth_depth5/joliet_xp.v
 	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/synth_depth5 5
 
 # Placed netlist with stitched scan chains, the last netlist of the flow in CI
 EQCHECK_FLOW_NETLIST ?= $(BUILD)/flow/6_place.v
 
-.PHONY: eqcheck-flow
+.PHONY: equivalence-flow
 
-eqcheck-flow: $(BUILD)/flow/6_place.odb
+equivalence-flow: $(BUILD)/flow/6_place.odb
 	$(EQCHECK_JOB) $(EQCHECK_FLOW_NETLIST) $(BUILD)/eqcheck/flow - scan
