@@ -41,7 +41,7 @@ step flow make ci-flow
 step place make place-ci
 
 # Equivalence of the placed netlist with the RTL
-step eqcheck make eqcheck-flow
+step equivalence make equivalence-flow
 
 # Constraints and taps of the placed design
 step signoff-early make early-ci
