@@ -998,18 +998,24 @@ each extra slot adds 704 flops over the four mesh inputs.
      - 30,186
      - 9,323
      - 4,793 µm²
-   * - depth 5, run p04 (the design as built)
+   * - depth 5, run p04
      - 29,219
      - 9,647
      - 4,604 µm²
+   * - depth 5, run r02 (the design as built)
+     - 25,950
+     - 9,647
+     - 4,353 µm²
 
 Depth 5 is nearer 47,000 cells, and the five-cycle credit loop needs it for
 one flit a cycle (design review, row R10), so ``DEPTH`` is 5. Neither depth
 comes near the planned 47,000 cells, which rested on a guess that ASAP7's
 small cells give more than the hand count. The planned size is corrected to
-about 29,000 synthesized cells and 31,500 placed cells, and the design is
+about 26,000 synthesized cells and 36,000 routed cells, and the design is
 neither padded nor cut. The sizing run s01 was made before the store's write
-stage and the registered credit pins; run p04 includes both.
+stage and the registered credit pins, and run p04 before the whole-port flush
+and the last two changes to the AXI front end. The netlist of run r02 is
+3,269 cells smaller than p04's with the same synthesis script.
 
 
 ECO

@@ -92,6 +92,16 @@ placement parasitics.
      - 0
      - 0
      - 6,016 µm², 46.1% util.
+   * - f02
+     - 25f4db5
+     - full sign-off of r02
+     - +59.5 ps
+     - +14.2 ps (own check)
+     - 0
+     - +6.9 ps (FF)
+     - 0
+     - 0
+     - 36,222 cells
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -272,3 +282,60 @@ blockage just inside each macro's pin edge removed them.
    * - cells after routing, utilization
      - 35,453, 45.97%
      - 36,222, 46.09%
+
+f02: full sign-off of r02
+=========================
+
+Every check that failed in f01 passed: structure, gatesim (24 of 24 runs on
+the two netlists) and ir (1.18% on VDD and 1.24% on VSS at 182.7 mW). One
+check failed, and by a fault of the run, not of the design::
+
+    FAIL  exceptions   fail reasons: 1 of 6 exceptions have no reason ...: set_false_path at constraints/func.sdc:92
+
+``constraints/func.sdc`` was edited while the run was going (four lines added
+for the hand-off views), so the check paired the exception read at the start
+with the file's lines at the end. f01 passed the same exception with the same
+comment. The layout was rebuilt by that edit too, with the same figures to
+0.1 ps, and its GDS was written again before the next run. f03 repeats the
+whole run on the unchanged files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f01
+     - f02
+   * - setup slack, SS / hold slack, FF
+     - +49.5 / +1.4 ps
+     - +59.5 / +6.9 ps
+   * - static drop, VDD / VSS
+     - 13.06% / 13.21%
+     - 1.18% / 1.24%
+   * - gate-level runs passing
+     - 16 of 24
+     - 24 of 24
+   * - power on the workload
+     - 179.5 mW
+     - 182.7 mW
+
+t01: SRAM clock gating, a trial not landed
+==========================================
+
+f01 showed that the 18 SRAMs draw 160 of the 179 mW: their Liberty view
+charges 1.345 pJ on every edge of ``rclk`` and ``wclk``, and both clocks ran
+every cycle. A trial put a clock gate in the ``staging_ram`` wrapper on each
+macro clock, enabled by the read or write enable, and hung the gates' clock
+inputs on the macro branch in place of the pin buffers. Under the workload a
+data bank is read and written once a line, so the gates would cut the macros'
+clock energy to about a third, some 65 mW.
+
+With a root of its own on the clock port beside the tree's first buffer and
+ICGx4 gates driving the pins, the trial read after the clock tree::
+
+    clock tree repaired ff: clk 167.5 ps (159.0 to 180.3), ..., macros -1.6 to 38.3 ps before the clk mean
+    repair: 4649 hold buffers
+
+Hanging the gates straight on the port net kept the lead (16 to 55 ps at FF)
+but loaded the port and moved the register tree from 268 to 333 ps. Neither
+was good enough to land with the time left, and the grid of r02 meets the drop
+limit without the gates, so the change stays open (README, Status).
