@@ -102,6 +102,16 @@ placement parasitics.
      - 0
      - 0
      - 36,222 cells
+   * - f03
+     - 84133ba
+     - full sign-off of r02, SIGNOFF PASS
+     - +59.5 ps
+     - +14.2 ps (own check)
+     - 0
+     - +6.9 ps (FF)
+     - 0
+     - 0
+     - 36,222 cells
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -339,3 +349,54 @@ Hanging the gates straight on the port net kept the lead (16 to 55 ps at FF)
 but loaded the port and moved the register tree from 268 to 333 ps. Neither
 was good enough to land with the time left, and the grid of r02 meets the drop
 limit without the gates, so the change stays open (README, Status).
+
+f03: the block signed off
+=========================
+
+The whole sign-off ran again on the layout of r02 with every input left
+unchanged during the run (``signoff run signoff/joliet_xp.toml -j 8``, 37
+minutes on 8 cores), and compared its main figures with those that f02 wrote
+to ``runs/signoff.csv``. The summary lines of its report::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  size         2 of 2 items passed, 57 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  placement    4 of 4 items passed, 168 s
+    PASS  crossings    4 of 4 items passed, 193 s
+    PASS  equiv        6 of 6 items passed, 243 s
+    PASS  bench        16 of 16 items passed, 335 s
+    PASS  coverage     6 of 6 items passed, 342 s
+    PASS  grid         7 of 7 items passed, 392 s
+    PASS  lvs          7 of 7 items passed, 452 s
+    PASS  parasitics   3 of 3 items passed, 458 s
+    PASS  electrical   13 of 13 items passed, 458 s
+    PASS  corners      11 of 11 items passed, 459 s
+    PASS  slack        42 of 42 items passed, 460 s
+    PASS  rtl          6 of 6 items passed, 562 s
+    PASS  macros       7 of 7 items passed, 794 s
+    PASS  power        4 of 4 items passed, 804 s
+    PASS  routing      5 of 5 items passed, 892 s
+    PASS  gatesim      24 of 24 items passed, 1052 s
+    PASS  ir           2 of 2 items passed, 1153 s
+    PASS  drc          3 of 3 items passed, 1408 s
+    PASS  mutants      2 of 2 items passed, 1489 s
+    PASS  exceptions   3 of 3 items passed, 2197 s
+    PASS  clocks       16 of 16 items passed, 2198 s
+    PASS  constrained  19 of 19 items passed, 2198 s
+    PASS  sdc          21 of 21 items passed, 2203 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_mesh_flits_per_cycle=1 bench_lines_per_4_cycles=1 synth_cells=25932 die_area_um2=25538 core_area_um2=24149 cell_area_um2=6015.6 wire_length_um=5.1063e+05 power_mw=182.68 period_ns=0.943 setup_slack_ns=0.059486 hold_slack_ns=0.006861 timed_endpoints=44464 exceptions=6 excepted_endpoints=24 max_delays_ns=11.886
+    SIGNOFF PASS joliet_xp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was left out: the five checks that print N/A have nothing to judge in
+a flat block on ASAP7 without hardened blocks, frozen views or planted faults.
+The project's own checks (``make own-checks``, eleven targets) passed on the
+same database, and each of their ``-wrong`` targets failed its check as
+intended.
