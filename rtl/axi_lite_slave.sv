@@ -71,9 +71,9 @@ module axi_lite_slave (
     unit_rst_n <= rst_sync_n;
   end
 
-  // Withdraw the readies at once when either domain enters reset
-  // The registers alone would keep a ready high for up to one axi_clk cycle after
-  // a reset pin falls, and the transfer would be accepted by the next edge.
+  // Withdraw the readies with either synchronized reset
+  // The ready registers clear two edges after this domain's reset and not at
+  // all for a core reset, so a transfer taken in between would be lost.
   assign awready = awready_reg && core_up && rst_sync_n;
   assign wready = wready_reg && core_up && rst_sync_n;
   assign arready = arready_reg && core_up && rst_sync_n;

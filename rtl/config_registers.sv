@@ -1,6 +1,8 @@
 // Configuration registers and counters
 
-module config_registers #(
+module config_registers
+  import jx_pkg::*;
+#(
   parameter int DEPTH = 4
 ) (
   input  logic        clk,
@@ -40,8 +42,8 @@ module config_registers #(
 
   localparam int COUNTERS = 10;
   localparam logic [2:0] MESH_DEPTH = 3'(DEPTH);
-  localparam logic [2:0] INJECT_DEPTH = 3'd2;
-  localparam logic [31:0] ID_VALUE = {16'h4A58, 8'h01, 4'h0, 4'(DEPTH)};
+  localparam logic [2:0] INJECT_LIMIT = 3'(INJECT_DEPTH);
+  localparam logic [31:0] ID_VALUE = {16'h4A58, 8'h02, 4'(INJECT_DEPTH), 4'(DEPTH)};
 
   logic        unit_rst_n;
   logic        act;
@@ -175,7 +177,7 @@ module config_registers #(
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      credit_limit_next[3*i +: 3] = limited(request_data[4*i +: 3], (i < 4) ? MESH_DEPTH : INJECT_DEPTH);
+      credit_limit_next[3*i +: 3] = limited(request_data[4*i +: 3], (i < 4) ? MESH_DEPTH : INJECT_LIMIT);
     end
   end
 
@@ -189,7 +191,7 @@ module config_registers #(
 
   always_ff @(posedge credit_clk) begin
     if (!unit_rst_n) begin
-      credit_limit <= {INJECT_DEPTH, INJECT_DEPTH, MESH_DEPTH, MESH_DEPTH, MESH_DEPTH, MESH_DEPTH};
+      credit_limit <= {INJECT_LIMIT, INJECT_LIMIT, MESH_DEPTH, MESH_DEPTH, MESH_DEPTH, MESH_DEPTH};
     end else begin
       credit_limit <= credit_limit_next;
     end

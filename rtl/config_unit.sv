@@ -7,7 +7,6 @@ module config_unit #(
   input  logic        axi_clk,
   input  logic        rst_sync_n,
   input  logic        axi_rst_sync_n,
-  input  logic        core_rst_axi_n,
   input  logic        scan_en,
 
   input  logic        awvalid,
@@ -55,11 +54,21 @@ module config_unit #(
   // Protection and strobes are ignored
   assign unused_inputs = ^{awprot, arprot, wstrb};
 
+  // Show the core reset to the front end
+  // The clocks are synchronous, so the synchronized core reset crosses as a
+  // timed path. The front end then sees every core reset, however short,
+  // from the first axi_clk edge after the core domain enters it.
+  logic core_up;
+
+  always_ff @(posedge axi_clk) begin
+    core_up <= rst_sync_n;
+  end
+
   // Front end on axi_clk
   axi_lite_slave u_axi (
     .clk(axi_clk),
     .rst_sync_n(axi_rst_sync_n),
-    .core_up(core_rst_axi_n),
+    .core_up(core_up),
     .scan_en(scan_en),
     .awvalid(awvalid),
     .awready(awready),

@@ -138,7 +138,6 @@ module joliet_xp
   // Reset synchronizers
   logic rst_sync_n;
   logic axi_rst_sync_n;
-  logic core_rst_axi_n;
 
   reset_sync u_rst_core (
     .clk        (clk),
@@ -150,12 +149,6 @@ module joliet_xp
     .clk        (axi_clk),
     .rst_n      (axi_rst_n),
     .rst_sync_n (axi_rst_sync_n)
-  );
-
-  reset_sync u_rst_core_axi (
-    .clk        (axi_clk),
-    .rst_n      (rst_n),
-    .rst_sync_n (core_rst_axi_n)
   );
 
   // Configuration
@@ -183,7 +176,6 @@ module joliet_xp
     .axi_clk        (axi_clk),
     .rst_sync_n     (rst_sync_n),
     .axi_rst_sync_n (axi_rst_sync_n),
-    .core_rst_axi_n (core_rst_axi_n),
     .scan_en        (scan_en),
     .awvalid        (cfg_awvalid),
     .awready        (cfg_awready_raw),
@@ -395,7 +387,7 @@ module joliet_xp
   );
 
   mesh_input #(
-    .DEPTH (2),
+    .DEPTH (INJECT_DEPTH),
     .LEGAL (LEGAL_FROM_DEV)
   ) u_inj0 (
     .clk          (clk),
@@ -416,7 +408,7 @@ module joliet_xp
   );
 
   mesh_input #(
-    .DEPTH (2),
+    .DEPTH (INJECT_DEPTH),
     .LEGAL (LEGAL_FROM_DEV)
   ) u_inj1 (
     .clk          (clk),
@@ -692,7 +684,7 @@ module joliet_xp
     .out_data  (fill_out_data)
   );
 
-  // Force handshake outputs low from the cycle reset asserts
+  // Hold handshake outputs low while the synchronized reset is low
   assign mesh_n_rx_credit = in_credit[P_N] & rst_sync_n;
   assign mesh_e_rx_credit = in_credit[P_E] & rst_sync_n;
   assign mesh_s_rx_credit = in_credit[P_S] & rst_sync_n;

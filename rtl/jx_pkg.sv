@@ -36,6 +36,7 @@ package jx_pkg;
 
   // Inputs and outputs
   localparam int PORTS = 6;
+  localparam int INJECT_DEPTH = 3;
   localparam int P_N = 0;
   localparam int P_E = 1;
   localparam int P_S = 2;

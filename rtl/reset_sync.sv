@@ -8,15 +8,14 @@ module reset_sync (
 
   logic stage;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= 1'b0;
-      rst_sync_n <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      rst_sync_n <= stage;
-    end
+  // Sample the pin on both edges of the reset
+  // Neither flop clears asynchronously, so the synchronized reset and the
+  // handshake outputs masked by it change only at clock edges. A neighbour
+  // on the same clock then never samples a handshake output that falls
+  // between its edges.
+  always_ff @(posedge clk) begin
+    stage <= rst_n;
+    rst_sync_n <= stage;
   end
 
 endmodule
