@@ -7,7 +7,9 @@ by working concrete cases through it and recomputing its budgets. Each row
 gives a failing case that the review showed, its severity, the fix now in
 *Joliet-XP specification*, and the testbench run or check that covers it.
 Later changes to the architecture are reviewed the same way and get rows of
-their own in this table.
+their own in this table. Rows R12 to R15 come from a second reading of the
+plan. Each case was then run as a directed test on the design as it stood, and
+the design was changed only where the test failed.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,57 @@ their own in this table.
        no new read on the port until the flush, and discards lines for
        abandoned TxnIDs delivered before it.
      - Murphi store model (``make model``), store_recovery
+   * - R12
+     - A stop's ``rst_n`` falls between two edges while its neighbour runs.
+       The synchronizer clears at once and the credit, valid and ``up_out``
+       pins fall mid-cycle. A neighbour's flops that sample such a pin near
+       their edge can disagree, for example a credit returned upstream
+       without the read pointer advancing, and the upstream stop then
+       overwrites a full slot. No timing check sees a path through an
+       asynchronous clear.
+     - high
+     - The synchronizers have no asynchronous clear, so the synchronized
+       reset and every handshake output masked by it change only at clock
+       edges and are timed against the port budgets. The front end sees the
+       core reset through an ``axi_clk`` register of the synchronized core
+       reset. A reset pin must stay low for two ``axi_clk`` cycles.
+     - resets (every handshake output changes only at its clock's edges when
+       a reset pin falls between edges; failed on the design before the fix)
+   * - R13
+     - Chunks of an abandoned TxnID arrive after ``devN_up_in`` rises again
+       and complete the entry, and ``rel_ready`` is held low, so the line
+       waits in the skid buffer. A flush that clears incomplete entries only
+       leaves it, and the reissued TxnID receives the old line. This is the
+       case of R11 with the line already read out.
+     - high
+     - Already handled by the fix of R11. A flush clears the pick and the
+       skid buffer with every entry, at the end of F+1, before the write's
+       response can arrive. The recovery sequence reuses TxnIDs only after
+       that response.
+     - store_recovery (old line waiting in the skid buffer, with and without
+       lines queued ahead, then the TxnID reused; passed before any change)
+   * - R14
+     - The L2 cannot answer a credit in its own cycle, because
+       ``inj_credit`` may settle 563 ps into the cycle and ``inj_valid`` is
+       due at 380 ps. It registers the credit, so the inject loop is three
+       cycles, and two slots carry two flits in three cycles. With four mesh
+       inputs at full rate the stop moves 5.33 flits a cycle instead of six.
+       A bench whose L2 answered in the same cycle reported 1.0.
+     - high
+     - Each inject port has a third slot, worth a third credit (reset limit
+       3), so it carries one flit a cycle with a registered L2. The bench's
+       L2 registers every credit.
+     - workload (six inputs to six outputs, one flit a cycle on each inject
+       port; 0.67 on the design before the fix), perf model
+   * - R15
+     - The handshake outputs are masked by the synchronized reset, while each
+       unit resets from a copy registered once more. A ready that is high
+       when idle would then be offered one cycle before the unit leaves
+       reset, and a write taken at that edge would be lost with no response.
+     - medium
+     - Already handled. Every ready and valid comes from a register that the
+       unit's own reset copy clears, so it stays low until the unit has left
+       reset and raised it. The mask only makes it fall earlier.
+     - resets and config (AW, W and AR held across the release of each
+       reset, taken at the documented edge and answered with OKAY; passed
+       before any change)

@@ -100,7 +100,12 @@ and a 4 fF load outside.
      - same
      - 4
 
-The block has 2,847 signal pins.
+The block has 2,847 signal pins. The ECO moves the 344 ``dev1_`` pins to the
+north edge between x = 46 and 96 µm, over the logic between the west store and
+the ``mesh_n_`` pins. Read clockwise round the die they keep their sequence, so
+the southernmost ``dev1_`` pin on the west edge becomes the westernmost on the
+north edge. ``make eco-checks`` writes the pin order of both layouts to
+``build/flow/pin_order.txt`` and ``build/eco/pin_order.txt``.
 
 Clocks, resets and scan
 -----------------------
@@ -124,11 +129,13 @@ Clocks, resets and scan
    * - ``rst_n``
      - in
      - 1
-     - core domain reset, active low, asynchronous
+     - core domain reset, active low, asynchronous, low for at least two
+       ``axi_clk`` cycles
    * - ``axi_rst_n``
      - in
      - 1
-     - AXI front end reset, active low, asynchronous
+     - AXI front end reset, active low, asynchronous, low for at least two
+       ``axi_clk`` cycles
    * - ``scan_en``
      - in
      - 1
@@ -376,12 +383,14 @@ A sender puts one flit on the pins for one cycle with ``valid`` high, and it
 may do so only while it holds a credit. Each pulse on a credit output gives the
 sender one credit. The stop never has more credits outstanding on an input
 than that input's limit, which is the smaller of its ``CREDIT_LIMIT`` field
-and its depth (``DEPTH`` for a mesh input, 2 for an inject port). A stop out of
+and its depth (``DEPTH`` for a mesh input, 3 for an inject port). A stop out of
 reset takes every flit that arrives with ``valid`` high. It checks for a free
 slot but not for a credit.
 
 The L2 on a device port is the sender for ``inj_`` and follows the same link
-rules as a neighbouring stop. The link rules (``up_out`` low for at least four
+rules as a neighbouring stop. It registers ``inj_credit`` and sends a flit one
+cycle after the credit at the earliest, and three slots then carry one flit a
+cycle. The link rules (``up_out`` low for at least four
 cycles once it falls, no credits while inactive, issued credits forgotten after
 four inactive cycles) and the credit loop are in *Joliet-XP specification*,
 sections "Links" and "Credit loop".
@@ -392,8 +401,8 @@ Release port
 A beat is transferred at a rising edge of ``clk`` where ``rel_valid`` and
 ``rel_ready`` are both high. While ``rel_valid`` is high and ``rel_ready`` is
 low, every ``rel_`` output holds its value. ``rel_valid`` falls without a
-transfer only when ``devN_up_in`` falls or ``rst_n`` falls, and the rest of
-that line is then lost.
+transfer only when ``devN_up_in`` falls or the core domain enters reset, and
+the rest of that line is then lost.
 
 The four beats of a line leave in order, ``rel_beat`` 0 to 3. While
 ``rel_ready`` stays high they leave on consecutive cycles, and the next line
@@ -502,7 +511,7 @@ read 0 and ignore writes.
 ID
 --
 
-Reset value ``0x4A58_0100 | DEPTH`` (``0x4A58_0105`` at depth 5).
+Reset value ``0x4A58_0230 | DEPTH`` (``0x4A58_0235`` at depth 5).
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +527,12 @@ Reset value ``0x4A58_0100 | DEPTH`` (``0x4A58_0105`` at depth 5).
      - block identifier
    * - [15:8]
      - version
-     - 0x01
+     - 0x02
      - register map version
+   * - [7:4]
+     - inject depth
+     - 3
+     - inject buffer depth
    * - [3:0]
      - depth
      - ``DEPTH``
@@ -578,7 +591,7 @@ Reset value ``0x0000_0000``.
 CREDIT_LIMIT
 ------------
 
-Reset value ``0x0022_0000 | DEPTH * 0x1111`` (``0x0022_5555`` at depth 5).
+Reset value ``0x0033_0000 | DEPTH * 0x1111`` (``0x0033_5555`` at depth 5).
 Each field is RW. A value written above the input's depth is stored, and read
 back, as that depth. A field of 0 stops credits to that input.
 
@@ -608,12 +621,12 @@ back, as that depth. A field of 0 stops credits to that input.
      - west input, at most ``DEPTH``
    * - [18:16]
      - i0
-     - 2
-     - inject port 0, at most 2
+     - 3
+     - inject port 0, at most 3
    * - [22:20]
      - i1
-     - 2
-     - inject port 1, at most 2
+     - 3
+     - inject port 1, at most 3
 
 STATUS
 ------
@@ -815,8 +828,19 @@ Registers
 Resets and the first cycle after
 ================================
 
-Every handshake output is low from the cycle its domain's reset pin falls
-until the logic behind it has left reset.
+Each reset pin is sampled by two flops of its own clock. Call c1 the first
+``clk`` edge that samples ``rst_n`` low and c2 the next ``clk`` edge, and A1
+and A2 the same two ``axi_clk`` edges for ``axi_rst_n``. The core domain is in
+reset from c2 and the front end from A2. Every handshake output of a domain
+changes only at rising edges of its clock. It still has its normal value in
+the cycle that ends at c2 (or A2), so a transfer at that edge completes, and it
+is low from that edge until the logic behind it has left reset. Hold a reset
+pin low for at least two ``axi_clk`` cycles with both clocks running, or the
+reset may be missed.
+
+The front end sees a core reset from a\ :sub:`r`, the first ``axi_clk`` edge
+after c2. Its readies are low from a\ :sub:`r` until the core domain has left
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -835,7 +859,8 @@ until the logic behind it has left reset.
      - No effect until a line completes.
    * - AXI request during ``rst_n``
      - Not accepted, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are
-       low. A request accepted before ``rst_n`` fell completes with SLVERR.
+       low from a\ :sub:`r`. A request taken at a\ :sub:`r` completes with
+       SLVERR, and one taken earlier completes with OKAY.
      - Held until the front end sees the core domain out of reset, then
        completes with OKAY.
    * - AXI request during ``axi_rst_n``
@@ -868,14 +893,15 @@ until the logic behind it has left reset.
        ``up_in`` is high
 
 The response of a request taken at an ``axi_clk`` edge is decided at the next
-``axi_clk`` edge. If ``rst_n`` falls between the two, the request completes
-with SLVERR, and a write has still acted in F before the reset clears its
-register. If ``rst_n`` falls before the edge that would take a request, its
-readies fall with it, and the request is held and completes with OKAY after
-the reset.
+``axi_clk`` edge. A request taken at a\ :sub:`r` is decided after the front end
+has seen the core reset, so it completes with SLVERR. Its cycle F ends at the
+edge where the registers enter reset or later, so a write there has no effect.
+A request taken before a\ :sub:`r` completes with OKAY, and a write has acted
+in its cycle F before the reset clears its register. A request not yet taken
+at a\ :sub:`r` is held and completes with OKAY after the reset.
 
-A write whose AW and W were both taken before ``axi_rst_n`` fell takes effect
-in its cycle F and gets no response. The edge that takes the last of AW and W
-decides it, so a write that lacks either half when ``axi_rst_n`` falls changes
-nothing. The readies fall as soon as ``axi_rst_n`` falls, so a valid still
-held by the master at the next edge takes nothing.
+A write whose AW and W were both taken by A2 takes effect in its cycle F and
+gets no response unless its B handshake was at A2 or earlier. The edge that
+takes the last of AW and W decides it, so a write that lacks either half at A2
+changes nothing. The readies are low from A2, so a valid still held by the
+master at a later edge takes nothing.

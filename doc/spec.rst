@@ -31,7 +31,7 @@ Units
      - ``DEPTH``-slot FIFO, route compute on the pins, credit issue
    * - Inject port
      - ``u_inj0``, ``u_inj1``
-     - 2-slot FIFO, route compute, credit issue toward the L2
+     - 3-slot FIFO, route compute, credit issue toward the L2
    * - Allocator
      - top level
      - one rotating-priority arbiter per output, transmitter credit counters
@@ -52,8 +52,8 @@ Units
      - ``u_cfg``
      - AXI4-Lite front end on ``axi_clk``, registers and counters on ``clk``
    * - Reset synchronizers
-     - ``u_rst_core``, ``u_rst_axi``, ``u_rst_core_axi``
-     - two flops with asynchronous clear each
+     - ``u_rst_core``, ``u_rst_axi``
+     - two flops each, without asynchronous clear
 
 Inputs are numbered N=0, E=1, S=2, W=3, I0=4, I1=5, and outputs N=0, E=1, S=2,
 W=3, D0=4, D1=5.
@@ -275,12 +275,18 @@ when the receiver grants each flit in the cycle after it is written.
 Contention at the receiver lengthens the loop, and the link then runs below one
 flit a cycle until the contention clears.
 
-An inject port has two slots. Count its loop ``T`` from a flit on the
+An inject port has three slots. Count its loop ``T`` from a flit on the
 ``inj_flit`` pins to the next flit sent with the same credit. The stop grants
-in the next cycle and its credit is on ``inj_credit`` one cycle later, so ``T``
-is two cycles when the L2 launches a flit in the cycle its credit arrives, and
-one more for each cycle the L2 takes. An inject port carries ``min(1, 2/T)``
-flits a cycle, one a cycle at ``T = 2``.
+in the next cycle and its credit is on ``inj_credit`` one cycle later. The L2
+must register the credit, because ``inj_credit`` may settle as late as 563 ps
+into the cycle (943 ps less the 380 ps output budget) while ``inj_valid`` is
+due at 380 ps. It sends the next flit one cycle later at the earliest, so
+``T`` is three cycles, and one more for each further cycle the L2 takes. An
+inject port carries ``min(1, 3/T)`` flits a cycle, one a cycle at ``T = 3``.
+With two slots it would carry two flits in three cycles, and a stop whose six
+inputs each stream to an output of their own would move 5.33 flits a cycle
+instead of six (*Joliet-XP design review*, row R14). The requirements give two
+slots an inject port, and the third is the one that the registered L2 needs.
 
 
 Links
@@ -515,8 +521,9 @@ follows.
 #. Write ``CTRL`` with the port's flush bit and ``enable`` set. A write always
    sets the whole word, so a flush written without ``enable`` also takes the
    links down.
-#. Read the flush and drop counters if you need to know what was lost. The L2
-   may now issue reads and reuse every TxnID.
+#. Wait for the write's response, then read the flush and drop counters if
+   you need to know what was lost. The port was emptied before the response
+   could arrive, so the L2 may now issue reads and reuse every TxnID.
 
 The Murphi store model found the stale complete line of an abandoned TxnID
 with a flush that cleared incomplete entries only (*Joliet-XP design review*,
@@ -581,8 +588,9 @@ location after the first global placement. The ``axi_clk`` flops have chains of
 their own. The reset synchronizers are not scanned, and no chain ends on a
 synchronizer's first stage.
 
-After stitching, chain 1 holds the 77 ``axi_clk`` flops, and the other 15
-chains hold the ``clk`` flops, 637 or 638 each (9,564 in all). The chains are
+After stitching, chain 1 holds the 78 ``axi_clk`` flops, and the other 15
+chains hold the ``clk`` flops, 662 or 663 each (9,936 in all). The four
+synchronizer flops are the only flops outside the chains (run r03). The chains are
 numbered from west to east after placement, so the number of the ``axi_clk``
 chain can move with the layout.
 
@@ -596,18 +604,30 @@ Resets
 ======
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each is synchronized
-in its own domain by two flops with an asynchronous clear, so it asserts at
-once and releases on a clock edge. The front end also synchronizes ``rst_n`` on
-``axi_clk`` to know when the core domain is in reset. Each unit registers its
-domain's synchronized reset once more and resets synchronously from that copy,
-so that no reset net fans out to thousands of flops.
+in its own domain by two flops without an asynchronous clear, so that both its
+assertion and its release land on clock edges. The front end learns of a core
+reset from one ``axi_clk`` register that samples the synchronized core reset, a
+timed path because the clocks are synchronous. Each unit registers its domain's
+synchronized reset once more and resets synchronously from that copy, so that
+no reset net fans out to thousands of flops.
 
 Every handshake output (``rx_credit``, ``tx_valid``, ``up_out``,
 ``inj_credit``, ``rel_valid``, ``cfg_awready``, ``cfg_wready``,
-``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid``) is ANDed with its domain's
-synchronizer output. It is therefore low from the cycle its reset pin falls, and
-no port offers or accepts a transfer while the logic behind it is in reset.
-The fill bus has no reset and is exempt.
+``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid``) comes from a register that its
+unit's reset copy clears, and is also ANDed with its domain's synchronized
+reset. It is therefore low from the second clock edge that samples its reset
+pin low, stays low until its unit has left reset and set it, and changes only
+at rising edges of its clock. No port offers or accepts a transfer while the
+logic behind it is in reset. The fill bus has no reset and is exempt.
+
+Synchronizing the assertion matters at the links. A neighbour runs on the same
+clock and samples these outputs at its edges. If a credit or valid fell
+between two edges, the flops behind that pin in the neighbour could take
+different values, for example a credit returned upstream without the read
+pointer advancing (*Joliet-XP design review*, row R12).
+
+A reset pin must be held low for at least two ``axi_clk`` cycles (four ``clk``
+cycles) while both clocks run. A shorter pulse may be missed.
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,14 @@ CREDIT_LOOP = [
 DEPTH = 5
 
 # Inject port: flit on inj_flit, grant next cycle, credit on inj_credit one later
-INJECT_SLOTS = 2
+# The device port budgets leave the L2 no time to answer a credit in its own
+# cycle (inj_credit is valid 563 ps into the cycle, inj_valid is due at 380 ps),
+# so the L2 registers it and takes at least one cycle.
+INJECT_SLOTS = 3
 INJECT_STAGES = 2
+L2_REGISTERED_CYCLES = 1
+MESH_PORTS = 4
+INJECT_PORTS = 2
 
 # Release: read issue, macro data, skid write, pins, pop seen by the free count
 SKID_SLOTS = 4
@@ -48,9 +54,14 @@ def mesh_rate(limit):
     return min(1.0, limit / credit_loop())
 
 
-def inject_rate(l2_cycles):
+def inject_rate(l2_cycles, slots=INJECT_SLOTS):
     loop = INJECT_STAGES + l2_cycles
-    return min(1.0, INJECT_SLOTS / loop)
+    return min(1.0, slots / loop)
+
+
+def stop_rate():
+    # every input streams to an output of its own
+    return MESH_PORTS * mesh_rate(DEPTH) + INJECT_PORTS * inject_rate(L2_REGISTERED_CYCLES)
 
 
 def release_loop(registered_enable):
@@ -72,9 +83,10 @@ def main():
         print(f"  cycle {cycle}: {side}, {work}")
     for depth in (3, 4, 5):
         print(f"mesh link at DEPTH {depth}: {mesh_rate(depth):.2f} flits a cycle")
-    for l2_cycles in (0, 1, 2):
-        loop = INJECT_STAGES + l2_cycles
-        print(f"inject port, T = {loop}: {inject_rate(l2_cycles):.2f} flits a cycle")
+    for slots in (2, 3):
+        for l2_cycles in (0, 1, 2):
+            loop = INJECT_STAGES + l2_cycles
+            print(f"inject port, {slots} slots, T = {loop}: {inject_rate(l2_cycles, slots):.2f} flits a cycle")
     for slots in (2, 3, 4):
         for registered in (False, True):
             enable = "registered" if registered else "direct"
@@ -86,7 +98,8 @@ def main():
         ("hop latency", hop_latency(), 3),
         ("credit loop", credit_loop(), 5),
         (f"mesh flits a cycle at DEPTH {DEPTH}", mesh_rate(DEPTH), 1.0),
-        ("inject flits a cycle at T = 2", inject_rate(0), 1.0),
+        ("inject flits a cycle with a registered L2 (T = 3)", inject_rate(L2_REGISTERED_CYCLES), 1.0),
+        ("stop flits a cycle, six inputs to six outputs", stop_rate(), 6.0),
         ("lines per four cycles", min(lines_per_four_cycles(SKID_SLOTS, r) for r in (False, True)), 1.0),
     ]
     failed = 0

@@ -32,13 +32,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, synchronized on clk and on axi_clk by two flops with asynchronous clear"
+reason = "core reset pin, synchronized on clk by two flops without asynchronous clear, so assertion and release land on clock edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "configuration reset pin, synchronized on axi_clk by two flops with asynchronous clear"
+reason = "configuration reset pin, synchronized on axi_clk by two flops without asynchronous clear"
 
 [[coverage.exclude]]
 module = "axi_lite_slave"

@@ -9,6 +9,10 @@ const
   -- cycles up_out stays low once it falls
   UP_HOLD : 4;
 
+  -- fewest clk edges that sample a reset pin low (the pin is held low for
+  -- two axi_clk cycles, four clk cycles)
+  RESET_MIN : 3;
+
   -- consecutive inactive cycles before the receiver drops its issued count
   FORGET : 4;
 
@@ -36,6 +40,7 @@ type
     up : boolean;
     low : 0..UP_HOLD;
     up_in_q : boolean;
+    rst_low : 0..RESET_MIN;
   end;
 
 var
@@ -94,9 +99,15 @@ begin
     endif;
   endif;
 
-  e.unit := !rst & e.sync2;
-  e.sync2 := !rst & e.sync1;
+  -- the synchronizer has no asynchronous clear
+  e.unit := e.sync2;
+  e.sync2 := e.sync1;
   e.sync1 := !rst;
+  if !rst then
+    e.rst_low := 0;
+  elsif e.rst_low < RESET_MIN then
+    e.rst_low := e.rst_low + 1;
+  endif;
 end;
 
 startstate "after reset"
@@ -108,6 +119,7 @@ begin
   a.up := false;
   a.low := 0;
   a.up_in_q := false;
+  a.rst_low := 0;
   b := a;
 
   credit_in := false;
@@ -131,7 +143,9 @@ end;
 
 ruleset send : 0..2; pop_req : boolean; a_rst : boolean; b_rst : boolean;
         a_toggle : boolean; b_toggle : boolean do
-rule "cycle" true
+rule "cycle"
+  (a_rst | a.rst_low = 0 | a.rst_low = RESET_MIN)
+  & (b_rst | b.rst_low = 0 | b.rst_low = RESET_MIN)
 ==>
 var
   a_sync : boolean;
@@ -156,8 +170,8 @@ var
   new_inactive : 0..FORGET;
 begin
   -- pins and link state this cycle
-  a_sync := !a_rst & a.sync2;
-  b_sync := !b_rst & b.sync2;
+  a_sync := a.sync2;
+  b_sync := b.sync2;
   a_pin := a.up & a_sync;
   b_pin := b.up & b_sync;
   a_active := a.up & a.up_in_q;

@@ -29,6 +29,7 @@ model-hazards:
 	$(call murphi_must_fail,link_hold_3,link,invariant "credits conserved while the link is active" failed,UP_HOLD=3)
 	$(call murphi_must_fail,link_forget_5,link,invariant "credits conserved while the link is active" failed,FORGET=5)
 	$(call murphi_must_fail,link_depth_4,link,link carries a flit every cycle once warm,DEPTH=4 LIMIT=4 RATE_CHECK=true)
+	$(call murphi_must_fail,link_reset_pulse_1,link,invariant "every credit and flit in flight is covered by an issued credit" failed,RESET_MIN=1)
 	$(call murphi_must_fail,store_skid_2,store,gap inside a line while rel_ready is high,SKID=2 IN_ORDER=true)
 	$(call murphi_must_fail,store_flush_incomplete,store,line delivered for a TxnID with no read,FLUSH_CLEARS_ALL=false IN_ORDER=true)
 	$(call murphi_must_fail,store_reads_in_recovery,store,flush cleared a line of an outstanding read,RECOVERY_HOLDS_READS=false IN_ORDER=true)
