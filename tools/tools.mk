@@ -52,3 +52,12 @@ EQCHECK_FLOW_NETLIST ?= $(BUILD)/flow/6_place.v
 
 equivalence-flow: $(BUILD)/flow/6_place.odb
 	$(EQCHECK_JOB) $(EQCHECK_FLOW_NETLIST) $(BUILD)/eqcheck/flow - scan
+
+# Routed netlists of the base and of the ECO
+.PHONY: equivalence-final equivalence-eco
+
+equivalence-final: $(BUILD)/flow/final.v
+	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/final - scan
+
+equivalence-eco: $(BUILD)/eco/final.v
+	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/eco - scan
