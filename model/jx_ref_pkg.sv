@@ -15,6 +15,10 @@ package jx_ref_pkg;
 
   localparam int ENTRIES = 128;
 
+  // Inject port depth and the ID register built from it
+  localparam int INJECT_DEPTH = 3;
+  localparam logic [31:0] ID_BASE = 32'h4A58_0200 | (32'(INJECT_DEPTH) << 4);
+
   // Flit as it stands on the pins
   typedef struct packed {
     logic [1:0]   poison;
@@ -100,6 +104,15 @@ package jx_ref_pkg;
     return (field < depth) ? field : depth;
   endfunction
 
+  function automatic logic [31:0] id_value(int depth);
+    return ID_BASE | 32'(depth);
+  endfunction
+
+  // CREDIT_LIMIT after rst_n
+  function automatic logic [31:0] credit_limit_reset(int depth);
+    return (32'(INJECT_DEPTH) * 32'h0011_0000) | (32'(depth) * 32'h1111);
+  endfunction
+
   // Stored value of a CREDIT_LIMIT write
   function automatic logic [31:0] credit_limit_stored(logic [31:0] written, int depth);
     logic [31:0] stored;
@@ -108,7 +121,7 @@ package jx_ref_pkg;
       int field;
       int input_depth;
       field = int'(written[4 * i +: 3]);
-      input_depth = (i < 4) ? depth : 2;
+      input_depth = (i < 4) ? depth : INJECT_DEPTH;
       stored[4 * i +: 3] = 3'(credit_limit_of(field, input_depth));
     end
     return stored;
@@ -275,6 +288,80 @@ package jx_ref_pkg;
         if (complete[candidate]) return candidate;
       end
       return -1;
+    endfunction
+  endclass
+
+  // Reset synchronizers and the front end's view of the core reset, edge by
+  // edge. Each field holds its value after the last clk edge.
+  class reset_ref;
+    bit core_stage;
+    bit core_sync;
+    bit axi_stage;
+    bit axi_sync;
+    bit core_up;
+    bit core_pin_axi;
+    int core_rise_edges;
+    int axi_rise_edges;
+    int core_resets;
+    int core_low_edges;
+    int axi_low_edges;
+    bit short_pulse;
+
+    // Start as if out of reset, because the synchronizers hold no known value
+    // until the power-on reset has passed through them
+    function new();
+      core_stage = 1;
+      core_sync = 1;
+      axi_stage = 1;
+      axi_sync = 1;
+      core_up = 1;
+      core_pin_axi = 0;
+      core_rise_edges = 0;
+      axi_rise_edges = 0;
+      core_resets = 0;
+      core_low_edges = 0;
+      axi_low_edges = 0;
+      short_pulse = 0;
+    endfunction
+
+    // Pins as a clk edge samples them
+    function void clk_edge(bit rst_n, bit axi_edge, bit axi_rst_n);
+      bit core_sync_before;
+      core_sync_before = core_sync;
+      core_sync = core_stage;
+      core_stage = rst_n;
+      if (core_sync_before && !core_sync) core_resets++;
+
+      // each pin low for at least two axi_clk cycles
+      if (rst_n && core_low_edges > 0 && core_low_edges < 4) short_pulse = 1;
+      core_low_edges = rst_n ? 0 : core_low_edges + 1;
+      if (!axi_edge) return;
+      if (axi_rst_n && axi_low_edges > 0 && axi_low_edges < 2) short_pulse = 1;
+      axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
+
+      // front end registers on axi_clk
+      core_up = core_sync_before;
+      axi_sync = axi_stage;
+      axi_stage = axi_rst_n;
+      core_pin_axi = rst_n;
+      core_rise_edges = !rst_n ? 0 : (core_rise_edges < 1000 ? core_rise_edges + 1 : core_rise_edges);
+      axi_rise_edges = !axi_rst_n ? 0 : (axi_rise_edges < 1000 ? axi_rise_edges + 1 : axi_rise_edges);
+    endfunction
+
+    // Handshakes the next axi_clk edge may complete. The front end is in reset
+    // from A2 until the fifth edge after axi_rst_n rises. A core reset stops
+    // new requests from a_r until the fourth edge after rst_n rises, and a W
+    // whose AW was taken before it until the third.
+    function bit front_end_down();
+      return !axi_sync || (axi_stage && axi_rise_edges < 4);
+    endfunction
+
+    function bit request_allowed();
+      return !front_end_down() && core_up && !(core_pin_axi && core_rise_edges < 3);
+    endfunction
+
+    function bit write_data_allowed();
+      return !front_end_down() && core_up;
     endfunction
   endclass
 
