@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 
 # Swap every plain flop for its scan twin
 # The masters differ in their pin lists, so each flop is rebuilt under its
-# own name on the nets of D, CLK and QN. The reset synchronizers stay as
-# they are, because they clear asynchronously and no scan flop can.
+# own name on the nets of D, CLK and QN. The reset synchronizers stay plain
+# flops outside the chains, so that no chain passes through a synchronizer's
+# first stage and shifting never toggles a synchronized reset.
 set swapped 0
 set kept 0
 set twins [dict create]
