@@ -25,21 +25,24 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC
 
 # Run one stage of the flow, keeping its log and printing its summary lines
+# $(call run_stage,SCRIPT,LOG_SUFFIX,ENVIRONMENT,FOLDER), the folder by default $(FLOW)
 define run_stage
-	@mkdir -p $(FLOW)/logs
+	@mkdir -p $(or $(4),$(FLOW))/logs
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
-	$(3) $(PNR) -exit flow/$(1).tcl > $(FLOW)/logs/$(1)$(2).log 2>&1 \
-		|| { tail -n 40 $(FLOW)/logs/$(1)$(2).log; echo "flow: $(1) failed, log in $(FLOW)/logs/$(1)$(2).log"; exit 1; }; \
-	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|route|fill|final)' $(FLOW)/logs/$(1)$(2).log || true; \
+	log=$(or $(4),$(FLOW))/logs/$(1)$(2).log; \
+	$(3) $(PNR) -exit flow/$(1).tcl > $$log 2>&1 \
+		|| { tail -n 40 $$log; echo "flow: $(1) failed, log in $$log"; exit 1; }; \
+	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|route|fill|final|eco)' $$log || true; \
 	seconds=$$(( $$(date +%s) - start )); \
-	echo "$(1)$(2) $$seconds s" >> $(FLOW)/logs/times.txt; \
+	echo "$(1)$(2) $$seconds s" >> $(or $(4),$(FLOW))/logs/times.txt; \
 	echo "flow: $(1)$(2) done in $$seconds s"
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
-	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views
+	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
+	eco signoff-eco eco-checks
 
 synth: $(NETLIST)
 
@@ -86,15 +89,16 @@ $(FLOW)/10_final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef &: \
 # The staging macros have no layout and stay empty.
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
-$(FLOW)/final.gds: $(FLOW)/final.def flow/merge_gds.py
-	@echo "flow: gds started"
+%/final.gds: %/final.def flow/merge_gds.py
+	@mkdir -p $*/logs
+	@echo "flow: gds of $* started"
 	@start=$$(date +%s); \
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/merge_gds.py \
-		> $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }; \
-	grep -E '^gds' $(FLOW)/logs/gds.log || true; \
+		> $*/logs/gds.log 2>&1 || { tail -n 20 $*/logs/gds.log; exit 1; }; \
+	grep -E '^gds' $*/logs/gds.log || true; \
 	seconds=$$(( $$(date +%s) - start )); \
-	echo "gds $$seconds s" >> $(FLOW)/logs/times.txt; \
-	echo "flow: gds done in $$seconds s"
+	echo "gds $$seconds s" >> $*/logs/times.txt; \
+	echo "flow: gds of $* done in $$seconds s"
 
 $(FLOW)/joliet_xp_routed.png: $(FLOW)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
@@ -192,9 +196,15 @@ check-floorplan-wrong-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 
 # Full sign-off of the routed block, then the project's own checks
 # Run it from a clean checkout: make rebuilds every stage from the RTL first.
-signoff: $(FLOW)/final.def $(FLOW)/final.gds views
-	$(SIGNOFF) run signoff/joliet_xp.toml -j 8 --out $(BUILD)/signoff/joliet_xp
-	$(MAKE) --no-print-directory own-checks
+# The ECO's sign-off follows that of the base, and every step runs even if one fails.
+signoff: $(FLOW)/final.def $(FLOW)/final.gds views eco
+	@failed=""; \
+	$(SIGNOFF) run signoff/joliet_xp.toml -j 8 --out $(BUILD)/signoff/joliet_xp || failed="$$failed base"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(SIGNOFF) run signoff/joliet_xp_eco.toml -j 8 --out $(BUILD)/signoff/joliet_xp_eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # Small picture of the routed block for the README, without wires, taps and fill
 doc/joliet_xp.png: $(FLOW)/final.def flow/picture.tcl
@@ -213,3 +223,29 @@ $(FLOW)/views/joliet_xp_%.lib: $(FLOW)/10_final.odb flow/views.tcl $(FLOW_SDC) $
 	$(call run_stage,views,_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
 
 views: $(foreach corner,ss tt ff,$(FLOW)/views/joliet_xp_$(corner).lib)
+
+# Late ECO on the routed block: device port 1 to the north edge, mesh budgets at 515 ps
+# The stages run in their own folder and keep their logs there.
+ECO := $(BUILD)/eco
+ECO_BUDGET_PS := 515
+
+$(ECO)/9_detail_route.odb: $(FLOW)/10_final.odb flow/eco.tcl $(LATE_COMMON)
+	@mkdir -p $(ECO)/logs
+	$(call run_stage,eco,,FLOW_BUILD=$(ECO) ECO_BASE=$(FLOW)/10_final.odb,$(ECO))
+
+$(ECO)/10_final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: \
+		$(ECO)/9_detail_route.odb flow/final.tcl $(LATE_COMMON)
+	$(call run_stage,final,,FLOW_BUILD=$(ECO),$(ECO))
+
+$(ECO)/views/joliet_xp_%.lib: $(ECO)/10_final.odb flow/views.tcl $(LATE_COMMON)
+	$(call run_stage,views,_$*,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS) VIEW_CORNER=$(shell echo $* | tr a-z A-Z),$(ECO))
+
+$(ECO)/joliet_xp_routed.png: $(ECO)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(ECO)/logs/routed_picture.log 2>&1
+
+eco: $(ECO)/final.gds $(ECO)/joliet_xp_routed.png $(foreach corner,ss tt ff,$(ECO)/views/joliet_xp_$(corner).lib)
+
+# Sign-off of the ECO alone, then its own checks
+signoff-eco: eco
+	$(SIGNOFF) run signoff/joliet_xp_eco.toml -j 8 --out $(BUILD)/signoff/joliet_xp_eco
+	$(MAKE) --no-print-directory eco-checks

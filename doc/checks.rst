@@ -2,14 +2,15 @@
 Joliet-XP own checks
 =====================
 
-Joliet-XP carries 9,641 scan flops in 16 chains (chain 1 holds the 77 flops
+Joliet-XP carries 10,014 scan flops in 16 chains (chain 1 holds the 78 flops
 of ``axi_clk``, the others are on ``clk``), resets every handshake output
 through the reset synchronizers, and is built from ASAP7 cells in RVT and LVT.
 The checks below cover what the sign-off does not measure: that each chain
 shifts end to end on the placed netlist, that no control output is unknown
 after reset, how many cells are SLVT, the utilization of the placed and
 routed block, the clock trees of each register group and of the macros, and
-routed timing at the mesh budget of the ECO. Their scripts are in ``scripts/`` and their testbenches and bad
+routed timing at the mesh budget of the ECO, and for the ECO its pin order
+and the share of cells it changed. Their scripts are in ``scripts/`` and their testbenches and bad
 inputs in ``tests/cases/``.
 
 Each check prints its progress as it runs, ends with a line ``NAME: PASS`` or
@@ -48,6 +49,17 @@ input and passes only if the check fails there for the expected reason.
    * - ``own-checks``
      - all of the above
      - every check and every ``-wrong`` target passes
+   * - ``eco-pin-order``
+     - ``build/flow/final.def`` and ``build/eco/final.def``
+     - every pin but the ``dev1_`` pins is unchanged, and these lie on the
+       west half of the north edge in their clockwise sequence
+   * - ``eco-changes``
+     - the same files
+     - the ECO added, removed, resized or moved at most 4% of the base's
+       cells
+   * - ``eco-checks``
+     - the two above
+     - both ECO checks and their ``-wrong`` targets pass
 
 Run them from the top of the repository, for example ``make scan-shift``.
 Their work folders are under ``build/checks/``. The simulator is called through
@@ -492,3 +504,30 @@ Running every check
 past a failure, and ends with a line such as ``11 passed, 0 failed``. It fails
 if any target failed. Note that ``utilization`` fails until the flow writes a routed
 database.
+
+
+ECO checks
+==========
+
+``scripts/eco_check.py`` reads the routed DEF of the base and that of the ECO.
+A pin belongs to the edge that its shape touches, and the pins are ordered
+clockwise round the die from its south-west corner. ``eco-pin-order`` fails if
+the die or the port list differs, if any pin outside ``dev1_*`` changed its
+layer or place, if a ``dev1_`` pin lies off the north edge or outside 0 to
+97.308 µm (the west half), or if the ``dev1_`` pins are not in the same
+clockwise sequence as in the base. It also writes both pin orders
+(``build/flow/pin_order.txt`` and ``build/eco/pin_order.txt``, one line a pin
+with its edge, index, layer and centre), which are handed over with the two
+layouts.
+
+``eco-changes`` compares the components of both DEFs, fill aside. A cell is
+added or removed by its name, resized when its master differs, and moved when
+only its place or orientation differs. The check fails when these together
+exceed 4% of the base's cells (``ECO_CHANGE_LIMIT``).
+
+``make eco-pin-order-wrong`` swaps the places of ``dev1_inj_flit[0]`` and
+``dev1_rel_data[0]`` in a copy of the ECO's DEF with
+``tests/cases/swap_def_pins.py``, and passes only if the check reports the
+changed sequence. ``make eco-changes-wrong`` holds the ECO to a limit of 0.5%
+and passes only if the check fails.
+

@@ -1042,12 +1042,46 @@ ECO
 ===
 
 After netlist freeze the ``dev1_`` pins move, in the same order, to the west
-half of the north edge, and the mesh budgets rise to 515 ps. The ECO is a
-script on the routed base. It moves the pins, moves or resizes the cells at the
-port, adds buffers and reroutes the touched nets. It adds no flop and no logic,
-leaves the clock tree as built, changes at most 4% of instances, and is proved
+half of the north edge, and the mesh budgets rise to 515 ps. The ECO is
+``flow/eco.tcl``, which ``make eco`` runs on the routed base
+(``build/flow/10_final.odb``) into ``build/eco/``. It adds no flop and no logic,
+leaves the clock tree as built, changes at most 4% of the cells, and is proved
 equivalent to the frozen RTL. Because the ECO may not change logic, every mesh
-port path is checked at 515 ps before the netlist freezes.
+port path is repaired at 515 ps in the base flow already. The ECO changes no
+RTL and no test, so it needs no patch, and the base's RTL and scripts build
+both layouts.
+
+The script works in these steps:
+
+#. Read the base at SS and FF with the mesh budgets at 515 ps, and mark every
+   clock net and every cell that drives one as untouchable.
+#. Remove the fill, and move the 344 ``dev1_`` pins to the north edge, evenly
+   from x = 46 to 96 µm and on M5 and M7 in turn. That stretch lies over the
+   logic between the west store and the ``mesh_n_`` pins, which start at the
+   middle of the edge, and it is the nearest part of the edge to the inject
+   buffer of port 1. Read clockwise round the die the pins keep their sequence:
+   the southernmost on the west edge becomes the westernmost on the north
+   edge.
+#. Move the one cell on each port net (the port buffer, or the first hold
+   buffer of an input) next to its new pin, and legalize these cells with
+   every other cell locked. The long wire then runs inside the block, where
+   repair can buffer it.
+#. Repair slew and capacitance, then setup at 515 ps with the base's 10 ps
+   margin on the failing paths alone (no pin swaps, no cloning), then hold to
+   the base's 12 ps margin at the ends that miss it alone. Legalize what
+   changed, with every other cell locked.
+#. Destroy the wires of every net that has a moved pin or a changed cell,
+   route them again (incremental global routing, then detailed routing), fill,
+   and save the routed database. The final stage, the GDS and the views
+   follow as for the base.
+
+The sign-off of the ECO is ``signoff/joliet_xp_eco.toml``. It includes
+``signoff/joliet_xp_eco.limits.toml``, whose mesh budgets of 515 ps bind ahead
+of the block's limits, and its ``[frozen]`` table keeps the ports, the logic,
+the clock tree, the outline and every pin but those of device port 1 as in the
+base. It lets ``mesh_n_rx_credit`` change its neighbour in the pin order too,
+because the westernmost north mesh pin now follows those of device port 1. ``make eco-checks`` checks the pin order and counts the changed cells
+(*Joliet-XP own checks*, section "ECO checks").
 
 
 Protocol models

@@ -6,7 +6,8 @@ CHECKS := $(BUILD)/checks
 CHECK_SEED ?= 1
 
 .PHONY: scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization own-checks \
-	clock-report clock-report-wrong timing-515 timing-515-wrong
+	clock-report clock-report-wrong timing-515 timing-515-wrong eco-pin-order eco-pin-order-wrong \
+	eco-changes eco-changes-wrong eco-checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(BUILD)/flow/6_place.v
@@ -176,17 +177,59 @@ timing-515-wrong:
 		echo "timing-515-wrong: no setup miss at the 800 ps budget"; echo "timing-515-wrong: FAIL"; exit 1; fi
 	@echo "timing-515-wrong: PASS, the check failed on setup at a mesh budget of 800 ps"
 
+# Device port 1 pins of the ECO against the base, and the pin orders handed over
+ECO_BASE_DEF ?= $(BUILD)/flow/final.def
+ECO_DEF ?= $(BUILD)/eco/final.def
+ECO_CHANGE_LIMIT ?= 4.0
+
+eco-pin-order:
+	@python3 scripts/eco_check.py pin-order $(ECO_BASE_DEF) $(ECO_DEF) \
+		--write-base $(BUILD)/flow/pin_order.txt --write-eco $(BUILD)/eco/pin_order.txt
+
+# Swap two port 1 pins of the ECO
+eco-pin-order-wrong:
+	@mkdir -p $(CHECKS)/eco_pin_order_wrong
+	@python3 tests/cases/swap_def_pins.py $(ECO_DEF) $(CHECKS)/eco_pin_order_wrong/swapped.def \
+		'dev1_inj_flit[0]' 'dev1_rel_data[0]'
+	@set -o pipefail; if python3 scripts/eco_check.py pin-order $(ECO_BASE_DEF) $(CHECKS)/eco_pin_order_wrong/swapped.def \
+		| tee $(CHECKS)/eco_pin_order_wrong/check.log; then \
+		echo "eco-pin-order-wrong: the check passed two swapped pins"; echo "eco-pin-order-wrong: FAIL"; exit 1; fi
+	@grep -q '^eco check: the sequence differs' $(CHECKS)/eco_pin_order_wrong/check.log \
+		|| { echo "eco-pin-order-wrong: the sequence was not found changed"; echo "eco-pin-order-wrong: FAIL"; exit 1; }
+	@echo "eco-pin-order-wrong: PASS, the check failed on the sequence"
+
+# Cells added, removed, resized or moved by the ECO
+eco-changes:
+	@python3 scripts/eco_check.py changes $(ECO_BASE_DEF) $(ECO_DEF) --limit $(ECO_CHANGE_LIMIT)
+
+# Hold the same ECO to a limit of 0.5%
+eco-changes-wrong:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; if python3 scripts/eco_check.py changes $(ECO_BASE_DEF) $(ECO_DEF) --limit 0.5 \
+		| tee $(CHECKS)/eco_changes_wrong.log; then \
+		echo "eco-changes-wrong: the check passed a limit of 0.5%"; echo "eco-changes-wrong: FAIL"; exit 1; fi
+	@echo "eco-changes-wrong: PASS, the check failed at a limit of 0.5%"
+
 # Every check and its failure on a bad input
 OWN_CHECKS := scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization \
 	clock-report clock-report-wrong timing-515 timing-515-wrong
+ECO_CHECKS := eco-pin-order eco-pin-order-wrong eco-changes eco-changes-wrong
 
-own-checks:
+# Run a list of checks to the end and count them: $(call run_checks,NAME,CHECKS)
+define run_checks
 	@passed=0; failed=0; failed_checks=""; \
-	for check in $(OWN_CHECKS); do \
-		echo "own-checks: $$check"; \
+	for check in $(2); do \
+		echo "$(1): $$check"; \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); failed_checks="$$failed_checks $$check"; fi; \
 	done; \
-	echo "own-checks: failed:$${failed_checks:- none}"; \
+	echo "$(1): failed:$${failed_checks:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+own-checks:
+	$(call run_checks,own-checks,$(OWN_CHECKS))
+
+eco-checks:
+	$(call run_checks,eco-checks,$(ECO_CHECKS))
