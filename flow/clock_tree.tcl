@@ -6,19 +6,29 @@ load_stage_corners 6_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the macros off the register tree
-# They get a branch of their own after the tree is built, so that they are
-# clocked early enough to meet their 50 ps hold time without hold buffers.
+# Take the macros' clock gates off the register tree
+# Each macro clock pin has a gate of its own, enabled by that port's read or
+# write. The gates get a branch of their own after the tree is built, so that
+# the macros are clocked early enough to meet their 50 ps hold time without
+# hold buffers.
 set macros {}
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    lappend macros $inst
-    foreach pin {rclk wclk} {
-      [$inst findITerm $pin] disconnect
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  lappend macros $inst
+  foreach pin {rclk wclk} {
+    set gate [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      error "clock tree: [$inst getName]/$pin is not driven by a clock gate"
     }
+    set gate [$gate getInst]
+    [$gate findITerm CLK] disconnect
+    dict set macro_gates [$inst getName] $pin $gate
   }
 }
-puts "clock tree: [llength $macros] macros taken off the tree"
+puts "clock tree: the clock gates of [llength $macros] macros taken off the tree"
 
 # Build both trees in one call
 estimate_parasitics -placement
@@ -99,11 +109,15 @@ foreach store {store0 store1} {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   set store_net [add_clock_buffer macro_clock_$store $macro_store_buffer $x $y $macro_root]
 
+  # Put each pin's gate where its buffer would stand, sized to drive the pin
   foreach {inst x y} $places {
-    set name macro_clock_[string map {. _} [regsub {\.u_macro$} [$inst getName] ""]]
     foreach pin {rclk wclk} {
-      set net [add_clock_buffer ${name}_$pin $macro_clock_buffer $x $y $store_net]
-      [$inst findITerm $pin] connect $net
+      set gate [dict get $macro_gates [$inst getName] $pin]
+      $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      [$gate findITerm CLK] connect $store_net
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      set_dont_touch [get_cells [$gate getName]]
     }
   }
 }

@@ -228,102 +228,111 @@ module dev_store
   logic [63:0] rdata_meta;
 
   staging_ram u_ram_b0_lo (
-    .clk   (clk),
-    .wen   (write_bank[0]),
-    .waddr (write_txnid),
-    .wdata (write_data[63:0]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[0]),
-    .raddr (read_txnid),
-    .rdata (rdata_lo[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[0]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[63:0]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[0]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_lo[0])
   );
 
   staging_ram u_ram_b0_hi (
-    .clk   (clk),
-    .wen   (write_bank[0]),
-    .waddr (write_txnid),
-    .wdata (write_data[127:64]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[0]),
-    .raddr (read_txnid),
-    .rdata (rdata_hi[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[0]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[127:64]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[0]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_hi[0])
   );
 
   staging_ram u_ram_b1_lo (
-    .clk   (clk),
-    .wen   (write_bank[1]),
-    .waddr (write_txnid),
-    .wdata (write_data[63:0]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[1]),
-    .raddr (read_txnid),
-    .rdata (rdata_lo[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[1]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[63:0]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[1]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_lo[1])
   );
 
   staging_ram u_ram_b1_hi (
-    .clk   (clk),
-    .wen   (write_bank[1]),
-    .waddr (write_txnid),
-    .wdata (write_data[127:64]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[1]),
-    .raddr (read_txnid),
-    .rdata (rdata_hi[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[1]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[127:64]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[1]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_hi[1])
   );
 
   staging_ram u_ram_b2_lo (
-    .clk   (clk),
-    .wen   (write_bank[2]),
-    .waddr (write_txnid),
-    .wdata (write_data[63:0]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[2]),
-    .raddr (read_txnid),
-    .rdata (rdata_lo[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[2]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[63:0]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[2]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_lo[2])
   );
 
   staging_ram u_ram_b2_hi (
-    .clk   (clk),
-    .wen   (write_bank[2]),
-    .waddr (write_txnid),
-    .wdata (write_data[127:64]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[2]),
-    .raddr (read_txnid),
-    .rdata (rdata_hi[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[2]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[127:64]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[2]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_hi[2])
   );
 
   staging_ram u_ram_b3_lo (
-    .clk   (clk),
-    .wen   (write_bank[3]),
-    .waddr (write_txnid),
-    .wdata (write_data[63:0]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[3]),
-    .raddr (read_txnid),
-    .rdata (rdata_lo[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[3]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[63:0]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[3]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_lo[3])
   );
 
   staging_ram u_ram_b3_hi (
-    .clk   (clk),
-    .wen   (write_bank[3]),
-    .waddr (write_txnid),
-    .wdata (write_data[127:64]),
-    .wmask ({64{1'b1}}),
-    .ren   (bank_ren[3]),
-    .raddr (read_txnid),
-    .rdata (rdata_hi[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_bank[3]),
+    .waddr   (write_txnid),
+    .wdata   (write_data[127:64]),
+    .wmask   ({64{1'b1}}),
+    .ren     (bank_ren[3]),
+    .raddr   (read_txnid),
+    .rdata   (rdata_hi[3])
   );
 
   staging_ram u_ram_meta (
-    .clk   (clk),
-    .wen   (write_meta),
-    .waddr (write_txnid),
-    .wdata (meta_wdata),
-    .wmask (meta_wmask),
-    .ren   (issue),
-    .raddr (read_txnid),
-    .rdata (rdata_meta)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_meta),
+    .waddr   (write_txnid),
+    .wdata   (meta_wdata),
+    .wmask   (meta_wmask),
+    .ren     (issue),
+    .raddr   (read_txnid),
+    .rdata   (rdata_meta)
   );
 
   // Track the beat whose data arrives next cycle

@@ -2,6 +2,7 @@
 
 module staging_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
@@ -11,9 +12,29 @@ module staging_ram (
   output logic [63:0] rdata
 );
 
+  // Clock each port only in the cycles that use it
+  // The macro's clock pins take most of its power on every edge, busy or
+  // not, and each bank is written and read once a line.
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
