@@ -72,9 +72,9 @@ set macro_root [add_clock_buffer macro_clock_root $macro_store_buffer \
   [expr {double([$first_box xMin]) / $dbu}] [expr {double([$first_box yMin]) / $dbu - 1.0}] \
   [[$block findBTerm clk] getNet]]
 
-# Hang the macros on their root
-# Each macro clock pin gets a buffer next to it, and one buffer amid each
-# store drives those of its nine macros. The pins load 25 fF each, so the
+# Hang the macros' clock gates on their root
+# Each macro clock pin has its gate next to it, and one buffer amid each
+# store drives the gates of its nine macros. The pins load 25 fF each, so the
 # wires to them are kept short and carry one pin each.
 proc pin_centre {iterm} {
   global dbu
@@ -109,7 +109,7 @@ foreach store {store0 store1} {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   set store_net [add_clock_buffer macro_clock_$store $macro_store_buffer $x $y $macro_root]
 
-  # Put each pin's gate where its buffer would stand, sized to drive the pin
+  # Put each pin's gate above its macro, sized to drive the pin within the slew limit
   foreach {inst x y} $places {
     foreach pin {rclk wclk} {
       set gate [dict get $macro_gates [$inst getName] $pin]

@@ -72,7 +72,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 20
 set macro_store_buffer BUFx24_ASAP7_75t_L
-set macro_clock_gate ICGx4_ASAP7_75t_L
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
 # Repair hold 12 ps past zero. Extraction took up to 9 ps from an input port's

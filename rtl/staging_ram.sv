@@ -14,7 +14,8 @@ module staging_ram (
 
   // Clock each port only in the cycles that use it
   // The macro's clock pins take most of its power on every edge, busy or
-  // not, and each bank is written and read once a line.
+  // not. A data bank is written and read once a line, the meta macro on
+  // every chunk and beat.
   logic write_clk;
   logic read_clk;
 
