@@ -307,6 +307,12 @@ package jx_ref_pkg;
     int axi_low_edges;
     bit short_pulse;
 
+    // Set by the edge that first brings each synchronized reset low (c2, A2).
+    // Before it a netlist's outputs still hold their start state, so the
+    // bench judges none of them.
+    bit core_started;
+    bit axi_started;
+
     // Start as if out of reset, because the synchronizers hold no known value
     // until the power-on reset has passed through them
     function new();
@@ -322,6 +328,8 @@ package jx_ref_pkg;
       core_low_edges = 0;
       axi_low_edges = 0;
       short_pulse = 0;
+      core_started = 0;
+      axi_started = 0;
     endfunction
 
     // Pins as a clk edge samples them
@@ -331,6 +339,7 @@ package jx_ref_pkg;
       core_sync = core_stage;
       core_stage = rst_n;
       if (core_sync_before && !core_sync) core_resets++;
+      if (!core_sync) core_started = 1;
 
       // each pin low for at least two axi_clk cycles
       if (rst_n && core_low_edges > 0 && core_low_edges < 4) short_pulse = 1;
@@ -343,6 +352,7 @@ package jx_ref_pkg;
       core_up = core_sync_before;
       axi_sync = axi_stage;
       axi_stage = axi_rst_n;
+      if (!axi_sync) axi_started = 1;
       core_pin_axi = rst_n;
       core_rise_edges = !rst_n ? 0 : (core_rise_edges < 1000 ? core_rise_edges + 1 : core_rise_edges);
       axi_rise_edges = !axi_rst_n ? 0 : (axi_rise_edges < 1000 ? axi_rise_edges + 1 : axi_rise_edges);
