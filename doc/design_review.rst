@@ -9,7 +9,8 @@ gives a failing case that the review showed, its severity, the fix now in
 Later changes to the architecture are reviewed the same way and get rows of
 their own in this table. Rows R12 to R15 come from a second reading of the
 plan. Each case was then run as a directed test on the design as it stood, and
-the design was changed only where the test failed.
+the design was changed only where the test failed. Row R16 comes from the
+review of the gated SRAM clocks, before they landed.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +202,16 @@ the design was changed only where the test failed.
      - resets and config (AW, W and AR held across the release of each
        reset, taken at the documented edge and answered with OKAY; passed
        before any change)
+   * - R16
+     - The macro clock gates replace the pin buffers of the macro branch. An
+       ``ICGx4`` drives about 32 fF (the 25 fF pin and its wire) with 73 ps
+       of output slew, and three macro clock pins reached 61 to 63 ps at TT,
+       over the 60 ps limit. The sign-off's clock check counts register pins
+       only, so it would not show them.
+     - medium
+     - The flow sizes the macros' gates to ``ICGx8DC_ASAP7_75t_L``, at most
+       50 ps at TT. The macros still lead the register mean by 11 to 56 ps at
+       FF. The enables come straight from flops and meet the gating checks
+       with over 200 ps at SS.
+     - clock report (macro clock-pin slew and lead at SS, TT and FF)
+

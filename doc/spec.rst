@@ -578,8 +578,11 @@ Clocks, modes, scan and clock gating
 
 Clock uncertainty is 28 ps for setup and 8 ps for hold in both modes.
 ``axi_clk`` is divided from ``clk`` outside the block and arrives on its own
-pin. The macros' ``wclk`` and ``rclk`` are both ``clk``. Their 50 ps hold at
-every corner is met by clocking the macros early, not by rows of hold buffers.
+pin. The macros' ``wclk`` and ``rclk`` are ``clk`` through a clock gate each,
+opened by that port's write or read enable. Their 50 ps hold at every corner
+is met by clocking the macros early, not by rows of hold buffers: the gates
+hang on a branch of their own that starts at the ``clk`` port, and each stands
+beside its macro pin.
 
 Scan is full mux-D scan on 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).
 The ports stand in the RTL from the start with ``scan_out`` tied to 0. The
@@ -597,7 +600,9 @@ chain can move with the layout.
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
 Every buffer slot, output register, store stage, fill stage and register group
-is gated.
+is gated, and so is each port of every staging macro. The flow sizes the
+macros' gates to ``ICGx8DC_ASAP7_75t_L``, which drives a 25 fF clock pin
+within the 60 ps slew limit.
 
 
 Resets
