@@ -272,7 +272,8 @@ Clock margins
 -------------
 
 These figures were printed by ``make clock-report`` on the final database of
-commit 74ff9ed. All times are in ps.
+run r04 (commit 6cdd050), whose macro clock pins are driven by their clock
+gates. All times are in ps.
 
 .. list-table:: Clock trees
    :header-rows: 1
@@ -283,68 +284,68 @@ commit 74ff9ed. All times are in ps.
      - FF
      - TT
    * - ``clk`` insertion delay (least, mean, greatest)
-     - 238.0, 244.1, 249.1
-     - 142.7, 147.5, 157.2
-     - 177.9, 182.1, 189.9
+     - 261.6, 272.9, 284.4
+     - 162.3, 167.7, 176.4
+     - 199.5, 205.3, 212.9
    * - ``clk`` skew
-     - 11.1
-     - 14.6
-     - 12.0
+     - 22.8
+     - 14.1
+     - 13.4
    * - ``axi_clk`` insertion delay
-     - 241.7, 243.3, 244.7
-     - 135.2, 136.5, 139.0
-     - 173.7, 175.3, 177.8
+     - 274.6, 276.0, 277.2
+     - 152.4, 154.4, 157.3
+     - 196.8, 198.7, 201.3
    * - ``axi_clk`` skew
-     - 3.0
-     - 3.8
-     - 4.1
+     - 2.5
+     - 4.8
+     - 4.5
    * - Macro clock pins
-     - 168.6, 181.9, 193.5
-     - 111.5, 124.3, 135.2
-     - 132.2, 145.0, 156.0
+     - 180.9, 207.4, 226.3
+     - 112.2, 138.6, 156.7
+     - 136.6, 162.6, 180.8
    * - Macro skew
-     - 24.9
-     - 23.7
-     - 23.8
-   * - ``clk`` mean minus ``axi_clk`` mean
-     - 0.8
-     - 11.0
-     - 6.8
-   * - Macro lead over the ``clk`` mean (least, greatest)
-     - 50.5, 75.4
-     - 12.3, 36.0
-     - 26.1, 49.8
-   * - ``clk`` port registers (6,077), spread
-     - 10.6
-     - 11.7
-     - 8.7
-   * - ``clk`` port registers, farthest from the mean
-     - 5.6
-     - 6.8
-     - 5.0
-   * - ``axi_clk`` port registers (78), spread
-     - 3.0
-     - 3.8
-     - 4.1
-   * - Worst clock-pin slew
-     - 54.8
-     - 41.1
+     - 45.4
+     - 44.5
      - 44.2
+   * - ``clk`` mean minus ``axi_clk`` mean
+     - -3.1
+     - 13.3
+     - 6.6
+   * - Macro lead over the ``clk`` mean (least, greatest)
+     - 46.6, 92.0
+     - 11.0, 55.5
+     - 24.5, 68.6
+   * - ``clk`` port registers (6,445), spread
+     - 21.2
+     - 12.9
+     - 12.6
+   * - ``clk`` port registers, farthest from the mean
+     - 11.5
+     - 7.5
+     - 6.8
+   * - ``axi_clk`` port registers (77), spread
+     - 2.5
+     - 4.8
+     - 4.5
+   * - Worst clock-pin slew
+     - 59.7
+     - 45.5
+     - 50.0
 
 No macro is on a port path. Every limit passes at every corner.
 
 The port budgets count from the mean arrival of each clock's registers. A
 port register that is clocked ``d`` after the mean loses ``d`` of hold slack
 on an input path and ``d`` of setup slack on an output path, and a register
-clocked early loses the same on the other check. With 6.8 ps at most, the
-trees use less than a sixth of the 47.2 ps that the limit allows.
+clocked early loses the same on the other check. With 11.5 ps at most, the
+trees use a quarter of the 47.2 ps that the limit allows.
 
 The two trees are timed together with aligned edges. The flow delays the
 ``axi_clk`` root with buffers of about 15 ps until its mean is within half a
-buffer of the ``clk`` mean at SS, so 0.8 ps remain there. The ``axi_clk`` tree
-speeds up more than the ``clk`` tree from SS to FF, and is 11.0 ps ahead at
-FF. That gap is reported but not held to a limit, because the paths between
-the two clocks keep at least 25.8 ps of hold slack at FF.
+buffer of the ``clk`` mean at SS, so 3.1 ps remain there. The ``axi_clk`` tree
+speeds up more than the ``clk`` tree from SS to FF, and is 13.3 ps ahead at
+FF. That gap is reported but not held to a limit, because the hold slack of
+the paths between the two clocks is checked at FF like any other.
 
 The macros need 50 ps of hold on their address, data, mask and enable pins
 at every corner, because their Liberty has a typical view only. Every hold check
@@ -356,11 +357,10 @@ therefore needs a least delay of
 before on-chip variation. A macro clocked at the register mean would need
 58 ps of delay on every data, mask and address bit, which means rows of hold
 buffers in front of each macro. The macro branch starts at the ``clk`` port
-beside the first buffer of the register tree, so the macros are clocked ahead
-of the registers at every corner. The lead is smallest at FF (12.3 ps), where
-the flop's clock-to-output (46.0 ps, taken early) covers most of the rest,
-and the worst macro hold slack is 11.2 ps (``wdata_in[41]`` of
-``u_store0.u_ram_b3_lo.u_macro``). The lead costs setup on the paths into the
+beside the first buffer of the register tree and ends in each macro pin's
+clock gate, so the macros are clocked ahead of the registers at every corner.
+The lead is smallest at FF (11.0 ps), where the flop's clock-to-output covers
+most of the rest and hold buffers the remainder. The lead costs setup on the paths into the
 macros and gives it back on the paths out of them, which start with the
 macros' 218 ps clock-to-output. A negative lead would add its size to every
 macro hold requirement, so its limit is 0 ps at every corner.
@@ -404,7 +404,7 @@ deciding budget and ``TIMING_CORNERS`` the corners.
 which no layout can meet at a 943 ps period. The target passes only if the
 check fails with negative setup slack in ``func`` at 800 ps.
 
-On the final database of commit 74ff9ed the check printed:
+On the final database of run r04 (commit 6cdd050) the check printed:
 
 .. list-table:: Routed timing (ps)
    :header-rows: 1
@@ -422,88 +422,75 @@ On the final database of commit 74ff9ed the check printed:
    * - ``func``
      - 515
      - SS
-     - 4.1
+     - 11.3
      - 0.0
      - 0
-     - 11.8
+     - 13.8
      - 0.0
      - 0
    * - ``func``
      - 425
      - SS
-     - 44.6
+     - 35.3
      - 0.0
      - 0
-     - 11.8
+     - 13.8
      - 0.0
      - 0
    * - ``shift``
-     -
+     - none
      - SS
-     - 5481.6
+     - 5,472.3
      - 0.0
      - 0
-     - 11.8
+     - 13.8
      - 0.0
      - 0
    * - ``func``
      - 515
      - FF
-     - 181.3
+     - 184.2
      - 0.0
      - 0
-     - -0.4
-     - -0.4
-     - 1
+     - 7.1
+     - 0.0
+     - 0
    * - ``func``
      - 425
      - FF
-     - 271.3
+     - 274.2
      - 0.0
      - 0
-     - -0.4
-     - -0.4
-     - 1
+     - 7.1
+     - 0.0
+     - 0
    * - ``shift``
-     -
+     - none
      - FF
-     - 5718.9
+     - 5,714.2
      - 0.0
      - 0
-     - -0.4
-     - -0.4
-     - 1
+     - 7.1
+     - 0.0
+     - 0
 
-The check fails on that database. Setup at 515 ps holds with 4.1 ps at SS.
-One hold check misses by 0.4 ps at FF in both modes, from
-``mesh_w_rx_flit[87]`` into ``u_in_w.gen_slot[0].slot_flit[87]``:
-
-.. code-block:: text
-
-   135.0  135.0   clock network delay (propagated)
-     0.0  135.0 v input external delay
-    21.5  158.9 v input1390/Y (BUFx3_ASAP7_75t_R)
-     8.7  167.5 v u_in_w.gen_slot[0].slot_flit[87]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-   159.2  159.2   clock network delay (propagated)
-     8.0  167.2   clock uncertainty
-     0.7  167.9   library hold time
-                 -0.4   slack (VIOLATED)
-
-The input delay counts from the register nearest the ``clk`` mean, taken
-early (135.0 ps), and the capturing register is taken late (159.2 ps). The
-input path therefore has to cover the 5% derates of the tree on both sides
-as well as the uncertainty. The flow's own final report, with both corners in
-one session, put the worst FF hold slack at 0.3 ps, against -0.4 ps with FF
-alone.
+The check passes on that database, with 11.3 ps of setup at 515 ps at SS and
+7.1 ps of hold at FF. The input delay counts from the register nearest the
+``clk`` mean, taken early, and the capturing register is taken late, so an
+input path has to cover the 5% derates of the tree on both sides as well as
+the uncertainty. On commit 74ff9ed one such path missed hold by 0.4 ps at FF
+(``mesh_w_rx_flit[87]`` into ``u_in_w.gen_slot[0].slot_flit[87]``), which led
+to the flow's 12 ps hold margin.
 
 
 Running every check
 ===================
 
-``make own-checks`` runs the eleven targets one after the other, continues
-past a failure, and ends with a line such as ``11 passed, 0 failed``. It fails
-if any target failed. Note that ``utilization`` fails until the flow writes a routed
-database.
+``make own-checks`` runs the eleven targets of the base one after the other,
+continues past a failure, and ends with a line such as ``11 passed, 0
+failed``. ``make eco-checks`` does the same for the four ECO targets. Each
+fails if any of its targets failed. Note that ``utilization`` fails until the
+flow writes a routed database, and the ECO checks until ``make eco`` has run.
 
 
 ECO checks
