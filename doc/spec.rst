@@ -765,10 +765,10 @@ tree.
 The figures are those of the floorplan stage on the synthesized netlist of
 run p04 (*Joliet-XP runs*). The die is 194.616 x 131.220 µm, a 3:2 outline on
 the site and row grid with a 2.16 µm margin to the core (190.296 x 126.900 µm,
-24,149 µm²). On the routed block of run r02 it reads 44.2% as placed and
-46.1% after the clock tree, hold repair and routing: the cells grew by 8.0%
-(from 5,568 to 6,016 µm²), within the 12% allowed, so the outline stands at
-RTL freeze. The plan's 200 x 133 µm came from a hand estimate of
+24,149 µm²). On the routed block of run r04 it reads 45.0% as placed and
+47.8% after the clock tree, hold repair and routing: the cells grew by 12.0%
+(from 5,743 to 6,430 µm²), at the 12% allowed, so the outline stands at RTL
+freeze. The plan's 200 x 133 µm came from a hand estimate of
 47,000 cells, and the smaller netlist moves the die in by about 3%.
 Repair and the clock tree grow an ASAP7 block by 8 to 24%, so the floorplan
 check reports utilization at placement and after routing, and the outline is
@@ -1027,20 +1027,25 @@ each extra slot adds 704 flops over the four mesh inputs.
      - 29,219
      - 9,647
      - 4,604 µm²
-   * - depth 5, run r02 (the design as built)
+   * - depth 5, run r02
      - 25,950
      - 9,647
      - 4,353 µm²
+   * - depth 5, run r04 (the design as built)
+     - 26,643
+     - 10,018
+     - 4,590 µm²
 
 Depth 5 is nearer 47,000 cells, and the five-cycle credit loop needs it for
 one flit a cycle (design review, row R10), so ``DEPTH`` is 5. Neither depth
 comes near the planned 47,000 cells, which rested on a guess that ASAP7's
 small cells give more than the hand count. The planned size is corrected to
-about 26,000 synthesized cells and 36,000 routed cells, and the design is
+about 27,000 synthesized cells and 41,000 routed cells, and the design is
 neither padded nor cut. The sizing run s01 was made before the store's write
 stage and the registered credit pins, and run p04 before the whole-port flush
 and the last two changes to the AXI front end. The netlist of run r02 is
-3,269 cells smaller than p04's with the same synthesis script.
+3,269 cells smaller than p04's with the same synthesis script. Run r04 adds the
+third inject slots (364 flops) and the 36 macro clock gates.
 
 
 ECO
