@@ -112,6 +112,86 @@ placement parasitics.
      - 0
      - 0
      - 36,222 cells
+   * - r03
+     - 96077db
+     - routed, GDS
+     - +40.8 ps
+     - +14.3 ps
+     - 0
+     - +2.7 ps (FF)
+     - 0
+     - 0
+     - 6,314 µm², 47.3% util.
+   * - e01
+     - fe56e40
+     - ECO on r03, routed, GDS
+     - +52.1 ps
+     - +14.1 ps
+     - 0
+     - +4.2 ps (FF)
+     - 0
+     - 0
+     - 6,332 µm², 47.4% util.
+   * - f04
+     - 96077db
+     - full sign-off of r03, FAIL (gate-level bench)
+     - +52.1 ps
+     -
+     - 0
+     - +2.7 ps (FF)
+     - 0
+     - 0
+     - 39,330 cells
+   * - f05
+     - fe56e40
+     - full sign-off of e01, FAIL (gate-level bench)
+     -
+     - +16.5 ps
+     - 0
+     - +2.6 ps (FF)
+     - 0
+     - 0
+     - 39,522 cells
+   * - r04
+     - 6cdd050
+     - routed, GDS, SRAM clocks gated
+     - +35.4 ps
+     - +11.5 ps
+     - 0
+     - +7.1 ps (FF)
+     - 0
+     - 0
+     - 6,430 µm², 47.8% util.
+   * - e02
+     - 6cdd050
+     - ECO on r04, routed, GDS
+     - +34.4 ps
+     - +10.8 ps
+     - 0
+     - +7.3 ps (FF)
+     - 0
+     - 0
+     - 6,436 µm², 47.8% util.
+   * - f06
+     - ec502b7
+     - full sign-off of r04, SIGNOFF PASS
+     - +44.3 ps
+     - +11.3 ps (own check)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - f07
+     - ec502b7
+     - full sign-off of e02, SIGNOFF PASS
+     -
+     - +14.3 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0
+     - 40,893 cells
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -349,6 +429,8 @@ Hanging the gates straight on the port net kept the lead (16 to 55 ps at FF)
 but loaded the port and moved the register tree from 268 to 333 ps. Neither
 was good enough to land with the time left, and the grid of r02 meets the drop
 limit without the gates, so the change stays open (README, Status).
+The gates landed later with the pin buffers' places and a stronger gate
+(run r04).
 
 f03: the block signed off
 =========================
@@ -400,3 +482,284 @@ a flat block on ASAP7 without hardened blocks, frozen views or planted faults.
 The project's own checks (``make own-checks``, eleven targets) passed on the
 same database, and each of their ``-wrong`` targets failed its check as
 intended.
+
+
+r03: the second plan review's fixes, routed
+===========================================
+
+The RTL of 69a9b0a synchronizes the assertion of both resets and gives each
+inject port a third slot (*Joliet-XP design review*, rows R12 and R14). The
+flow and its settings are those of r02, and the run was repeated from a clean
+build of 96077db with the same layout, byte for byte in the DEF.
+
+The third slots add 364 flops and two clock gates. The tree of ``clk`` grew
+by about 20 ps and built a skew of 18.4 ps where r02's had 11.7 ps, so the
+macros, whose branch is fixed, now lead the register mean by 67 to 108 ps at
+SS. A tree with ``-max_skew`` at 10 ps came out the same, because the bound
+did not bind, and one at 30 ps needed as many hold buffers. The hold buffers
+doubled. Counted by the register they feed, nearly all sit on the mesh input
+buffers, which take their pins' data against the mean clock arrival with a
+minimum delay of 0 ps, and the 12 ps hold margin gives most of these bits one
+buffer each. The cells and their area grew by 9% and 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r02
+     - r03
+   * - setup at SS, 425 / 515 ps (flow extraction)
+     - +46.2 / +14.9 ps
+     - +40.8 / +14.3 ps
+   * - hold at FF (flow)
+     - +7.1 ps
+     - +2.7 ps
+   * - ``clk`` tree at SS, mean (range)
+     - 268.6 ps (263.4 to 275.2)
+     - 288.0 ps (279.5 to 296.9)
+   * - hold buffers after the tree, after global routing
+     - 2,486, 1,611
+     - 4,992, 1,158
+   * - cells after routing, utilization
+     - 36,222, 46.09%
+     - 39,330, 47.33%
+
+The worst hold path at FF after routing runs from ``fill_in_data[233]`` to
+``u_fill1.out_data[233]``. Its register is clocked 27 ps after the arrival
+that the input's budget counts from, and
+the hold repair at the global routes left it at 0.0 ps, which extraction
+raised to +2.7 ps. It passes, but with little margin, and a fresh
+look at the hold repair of the input ports is left open.
+
+
+e01: the late ECO on r03
+========================
+
+``make eco`` ran ``flow/eco.tcl`` on the routed database of r03 in 28 s, and
+the final stage, GDS and views in under a minute more. Before repair, with
+the pins moved and each port's cell beside its pin, the worst setup path at
+SS missed by 44.1 ps and hold at FF by 19.7 ps, all on the inject buffer of
+port 1: the new pins lie nearer to it than the old ones, so the port buffers
+now drive its 176 inputs over a long wire and the short side of each input
+lost its hold. A first try repaired hold with the base's margin at every end
+that met it narrowly too, which added 907 hold buffers across the block and
+changed 3.65% of the cells. Repairing only the ends that miss the margin
+(``-hold_missed_only``) took that down to 1.42%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r03
+     - e01
+   * - setup at SS, 425 / 515 ps (flow extraction)
+     - +40.8 / +14.3 ps
+     - +52.1 / +14.1 ps
+   * - hold at FF (flow)
+     - +2.7 ps
+     - +4.2 ps
+   * - cells changed, fill aside
+     -
+     - 586 of 41,364 (1.42%): 192 added, 121 resized, 273 moved
+   * - nets rerouted, router violations
+     -
+     - 978, 0
+   * - cells after routing, utilization
+     - 39,330, 47.33%
+     - 39,522, 47.40%
+
+Both routed netlists were proved equal to the RTL (``make
+equivalence-final`` and ``make equivalence-eco``, 17 s each).
+
+
+f04 and f05: the bench judged the gate-level runs too early
+===========================================================
+
+Both sign-offs ran side by side (``signoff run ... -j 7 --record``, 39 and 38
+minutes). Every check passed but the gate-level bench, which failed all 24
+runs on both netlists, from random start states and from all ones::
+
+    FAIL  gatesim      0 of 24 items passed, 1466 s
+            fail synth/test=workload: fails from seed2, ones: ... cycle 1: tx N: flit granted while the link was inactive
+    SIGNOFF FAIL joliet_xp (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL joliet_xp_eco (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+With the asynchronous clear gone, a netlist's handshake outputs keep their
+random start values until c2 of the power-on reset, and the bench's reset
+model started as if out of reset, so it judged them from cycle 1. RTL runs
+passed because their flops start at 0. The bench now judges nothing, and its
+far ends react to nothing, until the power-on reset has acted in each domain
+(run f06).
+
+The other figures of the two runs, from their summaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f04 (base)
+     - f05 (ECO)
+   * - setup slack (SS), hold slack (FF)
+     - +52.1 ps, +2.7 ps
+     - +16.5 ps at 515 ps, +2.6 ps
+   * - power on the workload
+     - 183.2 mW
+     - 183.4 mW
+   * - frozen (ECO only)
+     -
+     - 7 of 7 items passed
+   * - bench rate figures
+     - inject 1.000, stop 6.000, mesh 1.000, lines 1.000
+     - the same
+
+
+r04 and e02: the SRAM clocks gated
+==================================
+
+Each macro clock pin now has a clock gate in the ``staging_ram`` wrapper,
+enabled by that port's write or read enable. The clock tree script takes the
+36 gates off the register tree and hangs them on the macro branch where the
+pin buffers stood, which is the arrangement of trial t01. With ``ICGx4`` gates
+the macros still led the register mean by 12.8 to 50.3 ps at FF after the
+tree, because the register tree of r03 is about 10 ps later than t01's. The
+review of the change (*Joliet-XP design review*, row R16) found three macro
+clock pins at 61 to 63 ps of slew at TT, over the 60 ps limit, which the
+sign-off does not see because it counts register pins only. ``ICGx8DC`` gates
+drive them within 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r03
+     - r04
+   * - setup at SS, 425 / 515 ps (flow extraction)
+     - +40.8 / +14.3 ps
+     - +35.4 / +11.5 ps
+   * - hold at FF (flow)
+     - +2.7 ps
+     - +7.1 ps
+   * - macro lead over the register mean at FF (clock report)
+     - 19.7 to 54.0 ps
+     - 11.0 to 55.5 ps
+   * - largest clock-pin slew at TT (clock report)
+     - 38.3 ps
+     - 50.0 ps
+   * - hold buffers after the tree, after global routing
+     - 4,992, 1,158
+     - 5,678, 2,059
+   * - cells after routing, utilization
+     - 39,330, 47.33%
+     - 40,835, 47.81%
+
+In the build with ``ICGx4`` gates the hold buffers that feed only macro pins
+rose from 60 to 128 with the smaller lead. The rest of the added hold buffers
+were not counted by the register they feed. The ECO on r04 (e02)
+changed 442 of 42,869 cells (1.03%: 58 added, 135 resized, 249 moved) and ended
+at +10.8 ps of setup at 515 ps and +7.3 ps of hold at FF in the flow. Both
+routed netlists were proved equal to the RTL (``make equivalence-final`` and
+``make equivalence-eco``), and the own checks and ECO checks passed on both.
+
+
+f06 and f07: the base and the ECO signed off
+============================================
+
+Both sign-offs ran side by side on the layouts of r04 and e02, rebuilt from a
+clean build folder, with the testbench that waits for the power-on reset
+(``signoff run ... -j 7 --record``, 38 and 35 minutes). They wrote their
+figures to ``runs/signoff.csv``, so the record check had nothing to compare.
+The summary lines of the base::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 39 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  crossings    4 of 4 items passed, 148 s
+    PASS  grid         7 of 7 items passed, 168 s
+    PASS  rtl          6 of 6 items passed, 276 s
+    PASS  lvs          7 of 7 items passed, 390 s
+    PASS  parasitics   3 of 3 items passed, 405 s
+    PASS  electrical   13 of 13 items passed, 406 s
+    PASS  corners      11 of 11 items passed, 407 s
+    PASS  slack        36 of 36 items passed, 408 s
+    PASS  coverage     6 of 6 items passed, 459 s
+    PASS  bench        16 of 16 items passed, 557 s
+    PASS  equiv        6 of 6 items passed, 638 s
+    PASS  macros       7 of 7 items passed, 733 s
+    PASS  power        4 of 4 items passed, 1036 s
+    PASS  routing      5 of 5 items passed, 1117 s
+    PASS  ir           2 of 2 items passed, 1322 s
+    PASS  gatesim      24 of 24 items passed, 1501 s
+    PASS  drc          3 of 3 items passed, 1580 s
+    PASS  mutants      2 of 2 items passed, 1645 s
+    PASS  exceptions   3 of 3 items passed, 2252 s
+    PASS  clocks       16 of 16 items passed, 2252 s
+    PASS  constrained  19 of 19 items passed, 2252 s
+    PASS  sdc          21 of 21 items passed, 2255 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_inject_flits_per_cycle=1 bench_stop_flits_per_cycle=6 bench_mesh_flits_per_cycle=1 bench_lines_per_4_cycles=1 synth_cells=26625 die_area_um2=25538 core_area_um2=24149 cell_area_um2=6430.4 wire_length_um=5.1911e+05 power_mw=112.57 period_ns=0.943 setup_slack_ns=0.044319 hold_slack_ns=0.004764 timed_endpoints=46022 exceptions=6 excepted_endpoints=8 max_delays_ns=11.886
+    SIGNOFF PASS joliet_xp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and of the ECO::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 57 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 261 s
+    PASS  placement    4 of 4 items passed, 274 s
+    PASS  crossings    4 of 4 items passed, 298 s
+    PASS  grid         7 of 7 items passed, 356 s
+    PASS  rtl          6 of 6 items passed, 361 s
+    PASS  frozen       7 of 7 items passed, 370 s
+    PASS  coverage     6 of 6 items passed, 370 s
+    PASS  bench        16 of 16 items passed, 404 s
+    PASS  macros       7 of 7 items passed, 406 s
+    PASS  parasitics   3 of 3 items passed, 434 s
+    PASS  electrical   13 of 13 items passed, 435 s
+    PASS  corners      11 of 11 items passed, 442 s
+    PASS  slack        36 of 36 items passed, 446 s
+    PASS  lvs          7 of 7 items passed, 534 s
+    PASS  routing      5 of 5 items passed, 754 s
+    PASS  power        4 of 4 items passed, 1078 s
+    PASS  ir           2 of 2 items passed, 1265 s
+    PASS  gatesim      24 of 24 items passed, 1386 s
+    PASS  drc          3 of 3 items passed, 1560 s
+    PASS  mutants      2 of 2 items passed, 1624 s
+    PASS  exceptions   3 of 3 items passed, 2100 s
+    PASS  clocks       16 of 16 items passed, 2100 s
+    PASS  constrained  19 of 19 items passed, 2100 s
+    PASS  sdc          21 of 21 items passed, 2103 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_inject_flits_per_cycle=1 bench_stop_flits_per_cycle=6 bench_mesh_flits_per_cycle=1 bench_lines_per_4_cycles=1 synth_cells=26625 die_area_um2=25538 core_area_um2=24149 cell_area_um2=6436 wire_length_um=5.34e+05 power_mw=112.85 period_ns=0.943 setup_slack_ns=0.014344 hold_slack_ns=0.005402 timed_endpoints=46022 exceptions=6 excepted_endpoints=8 max_delays_ns=11.886
+    SIGNOFF PASS joliet_xp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's frozen check kept the ports, the logic, the clock tree, the outline
+and every pin outside device port 1 (7 of 7 items), and counted 58 cells
+added, 135 resized and 351 moved, a moved cell that was also resized being
+counted in both. ``make eco-changes`` counts each cell once: 442 of 42,869
+(1.03%). The gated macro clocks took the power under the workload from 183.2
+to 112.6 mW (the macros from 160 to 89.0 mW), and the drop is 1.27% on each
+rail, at the port buffers of the east edge. The mutant runs left four
+survivors, listed in the report: the unit reset of ``partner_up`` and of
+``low_cycles`` in the link control of device port 0, the flush counter's
+clock-gate enable, and the change term of the arrival bitmap's arbiter
+stage.
+
+The project's own checks (``make own-checks``, eleven targets, and ``make
+eco-checks``, four) passed on the same databases, and each ``-wrong`` target
+failed its check as intended. ``.ci/run`` on a clean clone of ecd7485 with an
+empty HOME passed its eight steps in 6 minutes.
+

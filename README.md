@@ -9,70 +9,85 @@ AXI4-Lite slave. It is one flat level, `joliet_xp`, in ASAP7 at 1.06 GHz.
 
 ![Routed layout](doc/joliet_xp.png)
 
-The picture (made by `make readme-picture`) shows the routed block without its
-wires, taps and fill: the two 3 x 3 macro arrays of the staging stores against
-the east and west edges, the router in the centre, and the mesh and fill-bus
-pins on all four edges.
+The picture (made by `make readme-picture`) shows the routed base block without
+its wires, taps and fill: the two 3 x 3 macro arrays of the staging stores
+against the east and west edges, the router in the centre, and the mesh and
+fill-bus pins on all four edges.
 
 ## Status
 
-Both clock domains, both modes and every corner meet timing on the routed
-block, and the full sign-off run f03 on commit `84133ba` ends in
-SIGNOFF PASS. The RTL of commit `84ed213` (unchanged since) is proposed for
-freeze, with the outline of 194.616 x 131.220 µm, which the routed block fills
-to 46.1%. The outline is a project setting until it joins the locked limits.
+Two layouts are built from this repository, and both are signed off. The base
+block (run r04) gives SIGNOFF PASS in run f06. The late ECO on it (run e02),
+which moves device port 1 to the north edge and raises the mesh budgets to
+515 ps, gives SIGNOFF PASS in its own sign-off, run f07. The figures below
+come from commit `ec502b7`; the commits after it change documents only.
+
+This commit adds the fixes of the second plan review (*Joliet-XP design
+review*, rows R12 to R15): both resets now assert on clock edges, so a
+running neighbour never samples a handshake output that falls between its
+edges, and each inject port has a third slot, so that an L2 that registers its
+credit still sends one flit a cycle. It also gates each SRAM clock by its read
+or write enable (row R16), which takes the workload's power from 183 mW to
+112.6 mW. The RTL of this commit is proposed for freeze, with the outline of
+194.616 x 131.220 µm, which the routed base fills to 47.8%. The outline is a
+project setting until it joins the locked limits.
 
 Open items:
 
-* The static drop limit is met with a grid sized for the SRAMs' Liberty
-  clock energy, which charges every clock edge even when a macro is idle.
-  Gating each SRAM clock by its read or write enable would save about 65 mW
-  under the workload. A trial (run t01, not landed) took the macros' clock lead at FF
-  to -1.6 ps with the present clock branch, so it needs the branch reworked
-  first, and it is an RTL change.
-* The design is about 26,000 synthesized cells, not the planned 47,000. The
+* About 8,400 of the base's 40,835 routed cells are hold buffers, most of
+  them on the mesh inputs. An input's minimum delay is 0 ps against the mean
+  clock arrival, and with 8 ps of uncertainty and the flow's 12 ps hold
+  margin each buffer slot's flop gets its own buffer. One delay cell ahead of
+  each input's fan-out, or input registers clocked a little early, would save
+  most of them. Neither is tried (runs r03 and r04).
+* The design is about 27,000 synthesized cells, not the planned 47,000. The
   planned size is corrected in *Joliet-XP specification*, section "Sizes".
-* The late ECO (device port 1 moved to the north edge, mesh budgets at 515
-  ps) is not started. The base netlist already meets 515 ps.
 * Joliet-XP is one flat level, so flat timing across a hierarchy does not
   apply.
+* The testbench's `wait_cycles`, called late in a cycle whose clock event has
+  already fired, can return one cycle early in Verilator. The reset cases
+  wait on clock edges, and the other calls were not reviewed for this.
 
 A simulator fault was met in the gate-level runs: it evaluated netlist logic
 fed only by writes through the bench's virtual interface once at time 0. The
-bench now drives the design's inputs from module variables (*Joliet-XP runs*,
+bench drives the design's inputs from module variables (*Joliet-XP runs*,
 run f01).
 
 ## Targets and results
 
-Figures come from commit `84133ba`: the full sign-off run f03 on the routed
-run r02 (*Joliet-XP runs*, in `runs/runs.rst`), and the project's own checks on
-the same database. Slack is at SS (0.63 V, 100 C) with 5% OCV and 28/8 ps of
-uncertainty, and hold is also checked at FF.
+Slack is at SS (0.63 V, 100 C) with 5% OCV and 28/8 ps of uncertainty, and
+hold is also checked at FF. The base column comes from run f06 on the routed
+run r04 and the ECO column from run f07 on run e02 (*Joliet-XP runs*, in
+`runs/runs.rst`), with the project's own checks on the same databases.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base (f06) | ECO (f07) |
 |---|---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup slack +59.5 ps (func, SS) | f03 |
-| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 8.6 ps apart at SS | f03, clock report |
-| Scan shift | 100 MHz, mode `shift` | setup slack +5.50 ns (SS) | f03 |
-| Hold | no violation at SS and FF | +16.0 ps (SS), +6.9 ps (FF) | f03 |
-| Mesh port budgets | 425 ps | met | f03 |
-| Mesh port budgets of the ECO | 515 ps on the same netlist | setup +14.2 ps (SS), hold +7.3 ps (FF) | timing-515 on r02 |
-| Device, fill and AXI4-Lite budgets | 380, 425 and 755 ps | met | f03 |
-| Port-register spread | 5% of the period or 30 ps | 11.0 ps (SS) | clock report on r02 |
-| Outline | about 3:2, long sides north and south | 194.616 x 131.220 µm (1.48 to 1) | r02 |
-| Utilization | 47% | 44.2% placed, 46.1% routed | r02 |
-| Pin sides and macro orientation | by interface, stores R0 east and MY west | as specified | floorplan check on r02 |
-| Signal layers | M1 to M7 | M2 to M7, nothing above | f03 routing |
-| SLVT share | at most 32% of cells | 0% | slvt on r02 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 1.18% (VDD), 1.24% (VSS) | f03 |
-| Mesh output rate | one flit a cycle | 1.000 | f03 bench |
-| Device port rate | one line per four cycles | 1.000 | f03 bench |
-| Hop latency without contention | at most four cycles | three cycles | bench run back_to_back |
-| Size | about 47,000 cells (ceiling 94,000) | 25,932 synthesized, 36,222 routed | f03, r02 |
-| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | f03 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | f03 |
-| Equivalence, DRC, LVS | pass | pass | f03, and the equivalence check in CI |
-| Power on the workload | none | 182.7 mW at TT, 160 mW of it the 18 SRAMs | f03 |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +44.3 ps | setup +14.3 (at 515 ps) ps |
+| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 3.1 ps apart at SS | timed with `clk` |
+| Scan shift | 100 MHz, mode `shift` | setup +5.48 ns | setup +5.48 ns |
+| Hold | no violation at SS and FF | +14.4 ps (SS), +4.8 ps (FF) | +12.7 ps (SS), +5.4 ps (FF) |
+| Mesh port budgets | 425 ps, 515 ps after the ECO | met at 425 ps, and at 515 ps with +11.3 ps (timing-515) | met at 515 ps |
+| Device, fill and AXI4-Lite budgets | 380, 425 and 755 ps | met | met |
+| Port-register spread | 5% of the period or 30 ps | 21.2 ps (SS, clock report) | met (sign-off clocks) |
+| Device port 1 pins | west, then the west half of the north edge | west edge | north edge, 46 to 96 µm, same order (eco-pin-order) |
+| ECO changes | at most 4% of instances, no logic, clock tree frozen | | 442 cells (1.03%), frozen ports, logic and clock tree pass |
+| ECO equivalence | proved equal to the frozen RTL | equiv and rtl pass | equiv and rtl pass |
+| Outline | about 3:2, long sides north and south | 194.616 x 131.220 µm (1.48 to 1) | the same |
+| Utilization | 47% | 45.0% placed, 47.8% routed | 47.8% |
+| Pin sides and macro orientation | by interface, stores R0 east and MY west | as specified (floorplan check) | as specified |
+| Signal layers | M1 to M7 | M2 to M7, nothing above | the same |
+| SLVT share | at most 32% of cells | 0% | 0% |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.27% (VDD), 1.27% (VSS) | 1.27% (VDD), 1.27% (VSS) |
+| Mesh output rate | one flit a cycle | 1.000 | 1.000 |
+| Device port rate | one line per four cycles | 1.000 | 1.000 |
+| Inject port rate, whole stop | one flit a cycle each, six in all (registered L2) | 1.000, 6.000 | 1.000, 6.000 |
+| Hop latency without contention | at most four cycles | three cycles (bench run back_to_back) | the same |
+| Size | about 47,000 cells (ceiling 94,000) | 26,625 synthesized, 40,835 routed | 40,893 routed |
+| Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | the same |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Gate-level bench | every run from random starts | 24 of 24 | 24 of 24 |
+| DRC, LVS | pass | pass | pass |
+| Power on the workload | none | 112.6 mW at TT, 89.0 mW of it the 18 SRAMs | 112.9 mW |
 
 ## Using the repository
 
@@ -81,9 +96,10 @@ uncertainty, and hold is also checked at FF.
 | `make ci` | the landing checks, the test command that `.ci/run` calls |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make place` | synthesis, floorplan, power grid, scan, placement and placed timing at 425 and 515 ps |
-| `make layout` | the rest of the flow: clock tree, routing, fill, final database, DEF, netlist, parasitics, GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make own-checks` | scan shift, reset-X, SLVT, utilization, clock report and routed timing at 515 ps |
+| `make layout views` | the rest of the flow: clock tree, routing, fill, final database, DEF, netlist, parasitics, GDS and timing views |
+| `make eco` | the late ECO on the routed base, with its own final database, GDS and views in `build/eco/` |
+| `make signoff` | both layouts from a clean checkout to GDS, then the sign-off command and the project's own checks for each |
+| `make own-checks`, `make eco-checks` | scan shift, reset-X, SLVT, utilization, clock report and routed timing at 515 ps; the ECO's pin order and changed cells |
 | `make model` | the Murphi protocol models, outside CI (needs Debian's `rumur`) |
 
 The project needs the `signoff` command, which is its sign-off, and a machine
@@ -92,16 +108,21 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the steps each one runs
 are listed in [tools/README.rst](tools/README.rst).
 
-Hand-off views of the routed block are written under `build/flow/`:
-`final.gds`, `final.def`, `final.v`, `final.spef` and the scan chain order in
-`reports/scan_chains.rpt`. The constraints are `constraints/func.sdc` and
-`constraints/shift.sdc`.
+Hand-off views of both layouts are written under `build/flow/` (base) and
+`build/eco/` (ECO): the routed database `10_final.odb`, `final.gds`,
+`final.def`, `final.v`, `final.spef`, the timing views `views/joliet_xp_{ss,tt,ff}.lib`
+and the abstract `views/joliet_xp.lef`, and the pin order `pin_order.txt`
+(written by `make eco-checks`). The scan chain order is in
+`build/flow/reports/scan_chains.rpt`. The constraints are
+`constraints/func.sdc` and `constraints/shift.sdc`, read with
+`MESH_BUDGET_PS=515` for the ECO. The ECO's changed cells are counted in
+`build/eco/reports/eco_changes.rpt`.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: pipeline, credit loop, links, staging store, clocks, floorplan, power and sizes |
+| [doc/spec.rst](doc/spec.rst) | the specification: pipeline, credit loop, links, staging store, clocks, floorplan, power, sizes and the ECO |
 | [doc/interface.rst](doc/interface.rst) | every port and register, and the outcome wherever requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and later, with their fixes and tests |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
