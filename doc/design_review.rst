@@ -162,8 +162,9 @@ review of the gated SRAM clocks, before they landed.
        edges and are timed against the port budgets. The front end sees the
        core reset through an ``axi_clk`` register of the synchronized core
        reset. A reset pin must stay low for two ``axi_clk`` cycles.
-     - resets (every handshake output changes only at its clock's edges when
-       a reset pin falls between edges; failed on the design before the fix)
+     - resets (a reset pin falls 0.3 and 0.9 of a period after an edge in
+       mid-traffic, and a monitor in every run fails an output that changes
+       between edges; failed on the design before the fix)
    * - R13
      - Chunks of an abandoned TxnID arrive after ``devN_up_in`` rises again
        and complete the entry, and ``rel_ready`` is held low, so the line
@@ -199,9 +200,8 @@ review of the gated SRAM clocks, before they landed.
      - Already handled. Every ready and valid comes from a register that the
        unit's own reset copy clears, so it stays low until the unit has left
        reset and raised it. The mask only makes it fall earlier.
-     - resets and config (AW, W and AR held across the release of each
-       reset, taken at the documented edge and answered with OKAY; passed
-       before any change)
+     - resets (AW, W and AR held across the release of each reset, taken at
+       the documented edge and answered with OKAY; passed before any change)
    * - R16
      - The macro clock gates replace the pin buffers of the macro branch. An
        ``ICGx4`` drives about 32 fF (the 25 fF pin and its wire) with 73 ps

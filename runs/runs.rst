@@ -753,13 +753,56 @@ counted in both. ``make eco-changes`` counts each cell once: 442 of 42,869
 (1.03%). The gated macro clocks took the power under the workload from 183.2
 to 112.6 mW (the macros from 160 to 89.0 mW), and the drop is 1.27% on each
 rail, at the port buffers of the east edge. The mutant runs left four
-survivors, listed in the report: the unit reset of ``partner_up`` and of
-``low_cycles`` in the link control of device port 0, the flush counter's
-clock-gate enable, and the change term of the arrival bitmap's arbiter
-stage.
+survivors, listed in the report, and no test was added for them, because by
+reasoning (not proved) none changes an output:
+
+* ``partner_up`` of device port 0 not reset: it only feeds ``active``
+  together with ``up_out``, which resets to 0 and stays low until software
+  sets ``CTRL.enable``, many cycles after ``partner_up`` has followed
+  ``up_in`` again.
+* Bit 0 of ``low_cycles`` reset to 1: ``up_out`` could rise a cycle early
+  only if ``CTRL.enable`` were set within three cycles of the reset, and the
+  first AXI request is taken four ``axi_clk`` edges after it.
+* The flush counter's clock-gate enable held high: the counter then loads
+  its own value whenever nothing is counted.
+* The arbiter stage's change term held high: the stage then reloads the same
+  winner from unchanged bits.
 
 The project's own checks (``make own-checks``, eleven targets, and ``make
 eco-checks``, four) passed on the same databases, and each ``-wrong`` target
 failed its check as intended. ``.ci/run`` on a clean clone of ecd7485 with an
 empty HOME passed its eight steps in 6 minutes.
+
+
+t02: one delay cell for each flit input, a trial not landed
+===========================================================
+
+Most of r04's 8,400 hold cells sit in front of the mesh and inject buffer
+slots, one for each slot's flop, because an input's least delay is 0 ps
+against the mean clock arrival. A trial put one ``HB1xp67`` delay cell on
+each flit input bit ahead of its slot flops, before the hold repair of the
+clock tree step, so that route compute kept the undelayed net. It delayed 931
+bits. The repair still added 4,721 hold cells after the tree (5,678 in r04)
+and 1,936 after global routing, because one delay cell gave too little for
+the slots clocked latest, and the routed block lost hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r04
+     - trial
+   * - hold cells after the tree, after global routing
+     - 5,678, 2,059
+     - 931 + 4,721, 1,936
+   * - cells after routing
+     - 40,835
+     - 40,211
+   * - setup at SS, 425 / 515 ps, hold at SS / FF (flow)
+     - +35.4 / +11.5, +13.9 / +7.1 ps
+     - +50.9 / +7.8, -0.5 / -0.9 ps
+
+The saving of 624 cells did not pay for the lost margin, so the trial was
+not landed. A delay sized for each bit's latest slot, or input registers
+clocked a little early, remain open (README, Status).
 

@@ -37,9 +37,10 @@ Open items:
 * About 8,400 of the base's 40,835 routed cells are hold buffers, most of
   them on the mesh inputs. An input's minimum delay is 0 ps against the mean
   clock arrival, and with 8 ps of uncertainty and the flow's 12 ps hold
-  margin each buffer slot's flop gets its own buffer. One delay cell ahead of
-  each input's fan-out, or input registers clocked a little early, would save
-  most of them. Neither is tried (runs r03 and r04).
+  margin each buffer slot's flop gets its own buffer. One small delay cell
+  ahead of each input's slots saved only 624 cells and cost the hold margin
+  (trial t02). A delay sized for each bit's latest slot, or input registers
+  clocked a little early, is not tried.
 * The design is about 27,000 synthesized cells, not the planned 47,000. The
   planned size is corrected in *Joliet-XP specification*, section "Sizes".
 * Joliet-XP is one flat level, so flat timing across a hierarchy does not
