@@ -192,6 +192,26 @@ placement parasitics.
      - 0
      - 0
      - 40,893 cells
+   * - f08
+     - ed0a7ea
+     - full sign-off of r04 against the record, SIGNOFF PASS
+     - +44.3 ps
+     - +11.3 ps (own check)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - f09
+     - ed0a7ea
+     - full sign-off of e02 against the record, SIGNOFF PASS
+     -
+     - +14.3 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0
+     - 40,893 cells
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -805,4 +825,18 @@ the slots clocked latest, and the routed block lost hold:
 The saving of 624 cells did not pay for the lost margin, so the trial was
 not landed. A delay sized for each bit's latest slot, or input registers
 clocked a little early, remain open (README, Status).
+
+
+f08 and f09: both layouts against the record
+============================================
+
+Both sign-offs ran again on commit ed0a7ea, on the same databases as f06 and
+f07, without ``--record``, so the record check compared the main figures with
+those that f06 and f07 wrote to ``runs/signoff.csv`` (38 and 39 minutes, side
+by side). Every figure equalled its record::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS joliet_xp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS joliet_xp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 

@@ -19,7 +19,9 @@ fill-bus pins on all four edges.
 Two layouts are built from this repository, and both are signed off. The base
 block (run r04) gives SIGNOFF PASS in run f06. The late ECO on it (run e02),
 which moves device port 1 to the north edge and raises the mesh budgets to
-515 ps, gives SIGNOFF PASS in its own sign-off, run f07. The figures below
+515 ps, gives SIGNOFF PASS in its own sign-off, run f07. Runs f08 and f09
+repeated both on commit `ed0a7ea` against the recorded figures, and passed
+again. The figures below
 come from commit `ec502b7`; the commits after it change documents only.
 
 This commit adds the fixes of the second plan review (*Joliet-XP design
