@@ -832,7 +832,7 @@ f08 and f09: both layouts against the record
 
 Both sign-offs ran again on commit ed0a7ea, on the same databases as f06 and
 f07, without ``--record``, so the record check compared the main figures with
-those that f06 and f07 wrote to ``runs/signoff.csv`` (38 and 39 minutes, side
+those that f06 and f07 wrote to ``runs/signoff.csv`` (39 and 34 minutes, side
 by side). Every figure equalled its record::
 
     PASS  record       19 of 19 items passed, 0 s
