@@ -21,10 +21,10 @@ block (run r04) gives SIGNOFF PASS in run f06. The late ECO on it (run e02),
 which moves device port 1 to the north edge and raises the mesh budgets to
 515 ps, gives SIGNOFF PASS in its own sign-off, run f07. Runs f08 and f09
 repeated both on commit `ed0a7ea` against the recorded figures, and passed
-again. The figures below
-come from commit `ec502b7`; the commits after it change documents only.
+again. The figures below come from the RTL, bench and scripts of commit
+`ec502b7`, which the later commits leave unchanged.
 
-This commit adds the fixes of the second plan review (*Joliet-XP design
+That commit adds the fixes of the second plan review (*Joliet-XP design
 review*, rows R12 to R15): both resets now assert on clock edges, so a
 running neighbour never samples a handshake output that falls between its
 edges, and each inject port has a third slot, so that an L2 that registers its
@@ -47,6 +47,9 @@ Open items:
   planned size is corrected in *Joliet-XP specification*, section "Sizes".
 * Joliet-XP is one flat level, so flat timing across a hierarchy does not
   apply.
+* Four mutants survive the testbench (29 of 30 and 17 of 20 are caught).
+  The f06 record argues that none of them changes an output, by reasoning and
+  not by proof, so no test was added for them.
 * The testbench's `wait_cycles`, called late in a cycle whose clock event has
   already fired, can return one cycle early in Verilator. The reset cases
   wait on clock edges, and the other calls were not reviewed for this.
