@@ -14,7 +14,7 @@ scan=${4:-}
 
 synth=${SYNTH:-gatesyn}
 checker=${EQCHECK:-eqcheck}
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+platform=${FLOW_HOME:?FLOW_HOME is not set: point it at the folder of the flow that holds platforms/asap7}/platforms/asap7
 lib_dir=$platform/lib/NLDM
 
 libs=()

@@ -7,11 +7,10 @@ file mkdir $out_dir $out_dir/reports
 set_thread_count 4
 
 # Slow corner libraries, macro last because the first file sets the units
-if {[info exists env(FLOW_HOME)]} {
-  set platform $env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform /opt/orfs/flow/platforms/asap7
+if {![info exists env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set: point it at the flow's install folder, which holds platforms/asap7"
 }
+set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 foreach vt {R L} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
