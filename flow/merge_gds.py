@@ -7,7 +7,9 @@ import sys
 import pya
 
 design_name = "joliet_xp"
-flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+flow_home = os.environ.get("FLOW_HOME")
+if not flow_home:
+    sys.exit("merge_gds: FLOW_HOME is not set: point it at the flow's install folder, which holds platforms/asap7")
 platform_dir = os.path.join(flow_home, "platforms", "asap7")
 vt_flavours = ["R", "L", "SL"]
 allow_empty = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "^$"))

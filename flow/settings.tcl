@@ -2,11 +2,10 @@
 
 # Design and kit
 set design_name joliet_xp
-if {[info exists ::env(FLOW_HOME)]} {
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
-} else {
-  set platform_dir /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(FLOW_HOME)]} {
+  error "FLOW_HOME is not set: point it at the flow's install folder, which holds platforms/asap7"
 }
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_master fakeregfile_128x64
 set macro_lef $platform_dir/lef/$macro_master.lef

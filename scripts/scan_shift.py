@@ -32,7 +32,9 @@ def read_report(path):
 
 
 def kit_models():
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        sys.exit("scan_shift: FLOW_HOME is not set: point it at the flow's install folder, which holds platforms/asap7")
     folder = Path(flow_home) / "platforms/asap7/verilog/stdcell"
     models = sorted(glob.glob(str(folder / "asap7sc7p5t_*_RVT_TT_*.v")))
     # dff.v redefines the plain flops of the SEQ file, so only empty.v is added
