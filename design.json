@@ -88,7 +88,7 @@
   },
   "goal": {
     "figure": "cells",
-    "claimed": 47000
+    "claimed": 27000
   },
   "lineage": {
     "kind": "own",

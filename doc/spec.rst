@@ -767,12 +767,15 @@ run p04 (*Joliet-XP runs*). The die is 194.616 x 131.220 µm, a 3:2 outline on
 the site and row grid with a 2.16 µm margin to the core (190.296 x 126.900 µm,
 24,149 µm²). On the routed block of run r04 it reads 45.0% as placed and
 47.8% after the clock tree, hold repair and routing: the cells grew by 12.0%
-(from 5,743 to 6,430 µm²), at the 12% allowed, so the outline stands at RTL
-freeze. The plan's 200 x 133 µm came from a hand estimate of
-47,000 cells, and the smaller netlist moves the die in by about 3%.
-Repair and the clock tree grow an ASAP7 block by 8 to 24%, so the floorplan
-check reports utilization at placement and after routing, and the outline is
-recomputed at RTL freeze, when it joins the limits.
+(from 5,743 to 6,430 µm²), at the 12% allowed. The plan's 200 x 133 µm came
+from a hand estimate of 47,000 cells, and the smaller netlist moves the die in
+by about 3%.
+
+The RTL is frozen at commit ``ec502b7``, and with it the outline. The limits
+hold the die to at most 25,538 µm² (194.616 x 131.220 µm is 25,537.5 µm²,
+goal ``die_area_um2``), and both sign-off configurations, base and ECO, are
+judged against it. A later RTL change needs a reason from a report, a review
+or a failing test, and its run record names that reason.
 
 Power
 -----
