@@ -89,8 +89,9 @@ set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_edge -max [expr {0.4 * $axi_period}] [get_ports axi_rst_n]
 set_input_delay {*}$axi_edge -min 0 [get_ports axi_rst_n]
 
-# Asynchronous resets reach only the synchronizers' clear pins, so bound them to one axi_clk period, not a clock edge.
+# The reset pins are asynchronous and reach only the first stage of their synchronizers,
+# so bound them to one axi_clk period, not a clock edge.
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 
-# A synchronizer needs no hold margin on its asynchronous clear.
+# A synchronizer's first stage needs no hold margin on its asynchronous input.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

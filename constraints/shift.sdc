@@ -50,8 +50,9 @@ set_input_delay {*}$axi_edge -min 0 $config_in
 set_output_delay {*}$axi_edge -max $port_budget $config_out
 set_output_delay {*}$axi_edge -min 0 $config_out
 
-# Asynchronous resets reach only the synchronizers' clear pins, so bound them to one shift period, not a clock edge.
+# The reset pins are asynchronous and reach only the first stage of their synchronizers,
+# so bound them to one shift period, not a clock edge.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 
-# A synchronizer needs no hold margin on its asynchronous clear.
+# A synchronizer's first stage needs no hold margin on its asynchronous input.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
