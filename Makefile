@@ -42,7 +42,7 @@ endef
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
-	eco signoff-eco eco-checks
+	eco signoff-eco eco-checks handoff handoff-wrong
 
 synth: $(NETLIST)
 
@@ -194,15 +194,18 @@ check-floorplan-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 check-floorplan-wrong-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-floorplan-wrong FLOW_CHECK_DEF=$<
 
-# Full sign-off of the routed block, then the project's own checks
+# Full sign-off of both layouts, the project's own checks and the hand-off folders
 # Run it from a clean checkout: make rebuilds every stage from the RTL first.
-# The ECO's sign-off follows that of the base, and every step runs even if one fails.
+# The release bars leave nothing open. Every step runs even if one fails.
+SIGNOFF_FLAGS ?= --release -j 8
+
 signoff: $(FLOW)/final.def $(FLOW)/final.gds views eco
 	@failed=""; \
-	$(SIGNOFF) run signoff/joliet_xp.toml -j 8 --out $(BUILD)/signoff/joliet_xp || failed="$$failed base"; \
+	$(SIGNOFF) run signoff/joliet_xp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp || failed="$$failed base"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(SIGNOFF) run signoff/joliet_xp_eco.toml -j 8 --out $(BUILD)/signoff/joliet_xp_eco || failed="$$failed eco"; \
+	$(SIGNOFF) run signoff/joliet_xp_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_eco || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
@@ -219,10 +222,33 @@ place-ci: $(FLOW)/6_place.def
 # Hand-off timing views, one corner a session, and the abstract
 VIEW_CORNERS := SS TT FF
 
-$(FLOW)/views/joliet_xp_%.lib: $(FLOW)/10_final.odb flow/views.tcl $(FLOW_SDC) $(LATE_COMMON)
+# Parasitics for the views, extracted from the routed DEF by OpenROAD
+# The layout tool's own extraction gave 6% more capacitance on a port net than
+# sign-off's, so the views and the hand-off take the same extractor as sign-off.
+%/views/joliet_xp.spef: %/final.def %/final.v flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $*/logs
+	@echo "flow: extract of $* started"
+	@FLOW_BUILD=$* FLOW_NETLIST=$*/final.v $(OPENROAD) -no_splash -exit flow/extract.tcl > $*/logs/extract.log 2>&1 \
+		|| { tail -n 20 $*/logs/extract.log; echo "flow: extract failed, log in $*/logs/extract.log"; exit 1; }
+	@grep '^extract' $*/logs/extract.log
+
+$(FLOW)/views/joliet_xp_%.lib: $(FLOW)/10_final.odb $(FLOW)/views/joliet_xp.spef flow/views.tcl $(FLOW_SDC) $(LATE_COMMON)
 	$(call run_stage,views,_$*,VIEW_CORNER=$(shell echo $* | tr a-z A-Z))
 
-views: $(foreach corner,ss tt ff,$(FLOW)/views/joliet_xp_$(corner).lib)
+# Pin order and scan chains of a routed layout
+# The ECO leaves the chains as stitched, so both layouts are traced against the base's stitch report.
+%/views/joliet_xp_pins.txt: %/final.def scripts/views.py
+	@mkdir -p $(@D)
+	python3 scripts/views.py pin-order $< $@ --label "the layout in $*"
+
+%/views/joliet_xp_scan.txt: %/final.v $(FLOW)/reports/scan_chains.rpt scripts/views.py
+	@mkdir -p $(@D)
+	python3 scripts/views.py scan-chains $< $(FLOW)/reports/scan_chains.rpt $@ --label "the layout in $*"
+
+VIEW_FILES := $(foreach corner,ss tt ff,views/joliet_xp_$(corner).lib) views/joliet_xp.spef \
+	views/joliet_xp_pins.txt views/joliet_xp_scan.txt
+
+views: $(addprefix $(FLOW)/,$(VIEW_FILES))
 
 # Late ECO on the routed block: device port 1 to the north edge, mesh budgets at 515 ps
 # The stages run in their own folder and keep their logs there.
@@ -237,15 +263,50 @@ $(ECO)/10_final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: \
 		$(ECO)/9_detail_route.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final,,FLOW_BUILD=$(ECO),$(ECO))
 
-$(ECO)/views/joliet_xp_%.lib: $(ECO)/10_final.odb flow/views.tcl $(LATE_COMMON)
+$(ECO)/views/joliet_xp_%.lib: $(ECO)/10_final.odb $(ECO)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)
 	$(call run_stage,views,_$*,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS) VIEW_CORNER=$(shell echo $* | tr a-z A-Z),$(ECO))
 
 $(ECO)/joliet_xp_routed.png: $(ECO)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(ECO)/logs/routed_picture.log 2>&1
 
-eco: $(ECO)/final.gds $(ECO)/joliet_xp_routed.png $(foreach corner,ss tt ff,$(ECO)/views/joliet_xp_$(corner).lib)
+eco: $(ECO)/final.gds $(ECO)/joliet_xp_routed.png $(addprefix $(ECO)/,$(VIEW_FILES))
 
 # Sign-off of the ECO alone, then its own checks
 signoff-eco: eco
-	$(SIGNOFF) run signoff/joliet_xp_eco.toml -j 8 --out $(BUILD)/signoff/joliet_xp_eco
+	$(SIGNOFF) run signoff/joliet_xp_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_eco
 	$(MAKE) --no-print-directory eco-checks
+
+# Hand-off folders of both layouts, with stand-alone SDCs read back against sign-off
+# Run it after both sign-offs, whose reports give the figures to compare.
+HANDOFF := $(BUILD)/handoff
+STA ?= sta
+export PNR STA
+
+handoff: views eco
+	@failed=""; \
+	bash scripts/handoff.sh base $(FLOW) 425 $(BUILD)/signoff/joliet_xp $(HANDOFF)/base || failed="$$failed base"; \
+	bash scripts/handoff.sh eco $(ECO) $(ECO_BUDGET_PS) $(BUILD)/signoff/joliet_xp_eco $(HANDOFF)/eco \
+		$(FLOW)/final.def || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory handoff-wrong || failed="$$failed handoff-wrong"; \
+	echo "handoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# Read back a base SDC with a clk period of 1000 ps, and one that names a port the block lacks
+handoff-wrong:
+	@for case in period port; do \
+		folder=$(HANDOFF)/wrong_$$case; rm -rf $$folder $$folder.logs; cp -r $(HANDOFF)/base $$folder; \
+		if [ $$case = period ]; then sed -i 's/^set clk_period 943$$/set clk_period 1000/' $$folder/joliet_xp_func.sdc; \
+		else sed -i 's/^set_load 4 \[all_outputs\]$$/&\nset_load 4 [get_ports mesh_x_tx_valid]/' $$folder/joliet_xp_func.sdc; fi; \
+		if cmp -s $$folder/joliet_xp_func.sdc $(HANDOFF)/base/joliet_xp_func.sdc; then \
+			echo "handoff-wrong: the $$case case left the SDC unchanged"; echo "handoff-wrong: FAIL"; exit 1; fi; \
+		if HANDOFF_STEPS="readback manifest" bash scripts/handoff.sh "base, wrong $$case" $(FLOW) 425 \
+			$(BUILD)/signoff/joliet_xp $$folder > $$folder.log 2>&1; then \
+			echo "handoff-wrong: the read-back passed the wrong $$case"; echo "handoff-wrong: FAIL"; exit 1; fi; \
+		grep -E '^handoff .*: read-back func' $$folder.log | head -n 3; \
+	done
+	@grep -q 'setup differs from sign-off' $(HANDOFF)/wrong_period.log \
+		|| { echo "handoff-wrong: the period was not found to differ"; echo "handoff-wrong: FAIL"; exit 1; }
+	@grep -q 'mesh_x_tx_valid' $(HANDOFF)/wrong_port.log \
+		|| { echo "handoff-wrong: the unknown port was not reported"; echo "handoff-wrong: FAIL"; exit 1; }
+	@echo "handoff-wrong: PASS, the read-back failed on the wrong period and on the unknown port"
+

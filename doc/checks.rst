@@ -9,9 +9,10 @@ The checks below cover what the sign-off does not measure: that each chain
 shifts end to end on the placed netlist, that no control output is unknown
 after reset, how many cells are SLVT, the utilization of the placed and
 routed block, the clock trees of each register group and of the macros, and
-routed timing at the mesh budget of the ECO, and for the ECO its pin order
-and the share of cells it changed. Their scripts are in ``scripts/`` and their testbenches and bad
-inputs in ``tests/cases/``.
+routed timing at the mesh budget of the ECO, for the ECO its pin order and
+the share of cells it changed, and for the hand-off folders that each SDC
+reads back alone with the folder's netlist and parasitics. Their scripts are
+in ``scripts/`` and their testbenches and bad inputs in ``tests/cases/``.
 
 Each check prints its progress as it runs, ends with a line ``NAME: PASS`` or
 ``NAME: FAIL``, and exits with status 0 only when it passes. A check that
@@ -50,16 +51,21 @@ input and passes only if the check fails there for the expected reason.
      - all of the above
      - every check and every ``-wrong`` target passes
    * - ``eco-pin-order``
-     - ``build/flow/final.def`` and ``build/eco/final.def``
+     - the pin order views ``build/flow/views/joliet_xp_pins.txt`` and
+       ``build/eco/views/joliet_xp_pins.txt``
      - every pin but the ``dev1_`` pins is unchanged, and these lie on the
        west half of the north edge in their clockwise sequence
    * - ``eco-changes``
-     - the same files
+     - ``build/flow/final.def`` and ``build/eco/final.def``
      - the ECO added, removed, resized or moved at most 4% of the base's
        cells
    * - ``eco-checks``
      - the two above
      - both ECO checks and their ``-wrong`` targets pass
+   * - ``handoff``
+     - both layouts' views and the reports of both sign-offs
+     - both hand-off folders are complete, and each SDC reads back with no
+       warning and within 5 ps of sign-off's worst slacks
 
 Run them from the top of the repository, for example ``make scan-shift``.
 Their work folders are under ``build/checks/``. The simulator is called through
@@ -496,16 +502,16 @@ flow writes a routed database, and the ECO checks until ``make eco`` has run.
 ECO checks
 ==========
 
-``scripts/eco_check.py`` reads the routed DEF of the base and that of the ECO.
-A pin belongs to the edge that its shape touches, and the pins are ordered
-clockwise round the die from its south-west corner. ``eco-pin-order`` fails if
-the die or the port list differs, if any pin outside ``dev1_*`` changed its
-layer or place, if a ``dev1_`` pin lies off the north edge or outside 0 to
-97.308 µm (the west half), or if the ``dev1_`` pins are not in the same
-clockwise sequence as in the base. It also writes both pin orders
-(``build/flow/pin_order.txt`` and ``build/eco/pin_order.txt``, one line a pin
-with its edge, index, layer and centre), which are handed over with the two
-layouts.
+The pin order is a view of each layout. ``scripts/views.py pin-order``
+writes it from the routed DEF (``make views`` and ``make eco``, into
+``views/joliet_xp_pins.txt``), one line a pin with its edge, index, layer and
+centre. A pin belongs to the edge that its shape touches, and the pins are
+ordered clockwise round the die from its south-west corner.
+``scripts/eco_check.py pin-order`` reads the two views. It fails if the die or
+the port list differs, if any pin outside ``dev1_*`` changed its edge, layer or
+place, if a ``dev1_`` pin lies off the north edge or outside 0 to 97.308 µm
+(the west half), or if the ``dev1_`` pins are not in the same clockwise
+sequence as in the base.
 
 ``eco-changes`` compares the components of both DEFs, fill aside. A cell is
 added or removed by its name, resized when its master differs, and moved when
@@ -514,7 +520,39 @@ exceed 4% of the base's cells (``ECO_CHANGE_LIMIT``).
 
 ``make eco-pin-order-wrong`` swaps the places of ``dev1_inj_flit[0]`` and
 ``dev1_rel_data[0]`` in a copy of the ECO's DEF with
-``tests/cases/swap_def_pins.py``, and passes only if the check reports the
-changed sequence. ``make eco-changes-wrong`` holds the ECO to a limit of 0.5%
+``tests/cases/swap_def_pins.py``, writes that copy's view, and passes only if
+the check reports the changed sequence. ``make eco-changes-wrong`` holds the ECO to a limit of 0.5%
 and passes only if the check fails.
+
+
+Hand-off read-back
+==================
+
+``make handoff`` writes one folder for each layout (``build/handoff/base`` and
+``build/handoff/eco``) with ``scripts/handoff.sh``. It copies the views, writes
+a stand-alone SDC for each mode with ``scripts/handoff_sdc.tcl``, and reads each
+SDC back with ``scripts/handoff_readback.tcl``. That script runs in a fresh
+OpenSTA session, one for each mode and corner, with only the folder's netlist,
+SPEF and the kit's Liberty. It fails if the SDC sources a file or reads the
+environment, if ``read_sdc`` prints any warning, or if it does not create both
+clocks. ``scripts/handoff_manifest.py`` then writes ``manifest.txt`` and fails
+if a file is missing or unknown, if sign-off left no report, or if a read-back
+worst setup or hold slack differs from sign-off's figure for that mode and
+corner by more than 5 ps.
+
+The SDC of the copy names, for each clock, the register clock pin nearest the
+mean arrival at every corner, where sign-off finds the nearest pin at each
+corner alone. The folder's SPEF comes from ``flow/extract.tcl``, which extracts
+the routed DEF with OpenROAD and the kit's rules and cut resistances as
+sign-off does. The layout tool's own extraction (``final.spef``) gave 6% more
+capacitance on the port net ``net222`` and read setup 9.3 ps worse and FF
+hold 2.3 ps better than sign-off on the base, so the views, the own checks
+on the final database and the hand-off all use the extracted copy. The
+remaining difference comes from the reference pins, and 5 ps is the bound.
+
+``make handoff-wrong`` copies the base folder twice. In one copy the ``clk``
+period of the ``func`` SDC is 1000 ps, and the check passes only if setup is
+found to differ from sign-off. In the other a ``set_load`` names the port
+``mesh_x_tx_valid``, which the block does not have, and the check passes only if
+the read-back reports it.
 

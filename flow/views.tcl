@@ -12,7 +12,7 @@ foreach lib [corner_liberty_files $corner] {
   read_liberty $lib
 }
 read_db $build_dir/10_final.odb
-read_spef $build_dir/final.spef
+read_spef $build_dir/views/$design_name.spef
 set ::sdc_no_input_driver 1
 read_constraints
 

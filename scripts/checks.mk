@@ -88,7 +88,7 @@ utilization:
 
 # Final database with its extracted parasitics
 FINAL_DB ?= $(BUILD)/flow/10_final.odb
-FINAL_SPEF ?= $(BUILD)/flow/final.spef
+FINAL_SPEF ?= $(BUILD)/flow/views/joliet_xp.spef
 FINAL_NETLIST ?= $(BUILD)/flow/final.v
 
 # Run a script on the final views, with $(1) its environment and $(2) its log
@@ -177,21 +177,26 @@ timing-515-wrong:
 		echo "timing-515-wrong: no setup miss at the 800 ps budget"; echo "timing-515-wrong: FAIL"; exit 1; fi
 	@echo "timing-515-wrong: PASS, the check failed on setup at a mesh budget of 800 ps"
 
-# Device port 1 pins of the ECO against the base, and the pin orders handed over
+# Device port 1 pins of the ECO against the base, read from the pin order views
 ECO_BASE_DEF ?= $(BUILD)/flow/final.def
 ECO_DEF ?= $(BUILD)/eco/final.def
+ECO_BASE_PINS ?= $(BUILD)/flow/views/joliet_xp_pins.txt
+ECO_PINS ?= $(BUILD)/eco/views/joliet_xp_pins.txt
 ECO_CHANGE_LIMIT ?= 4.0
 
 eco-pin-order:
-	@python3 scripts/eco_check.py pin-order $(ECO_BASE_DEF) $(ECO_DEF) \
-		--write-base $(BUILD)/flow/pin_order.txt --write-eco $(BUILD)/eco/pin_order.txt
+	@for view in $(ECO_BASE_PINS) $(ECO_PINS); do \
+		[ -f $$view ] || { echo "eco-pin-order: no pin order view $$view"; echo "eco check pin-order: FAIL"; exit 1; }; done
+	@python3 scripts/eco_check.py pin-order $(ECO_BASE_PINS) $(ECO_PINS)
 
-# Swap two port 1 pins of the ECO
+# Swap two port 1 pins of the ECO and write its view again
 eco-pin-order-wrong:
 	@mkdir -p $(CHECKS)/eco_pin_order_wrong
 	@python3 tests/cases/swap_def_pins.py $(ECO_DEF) $(CHECKS)/eco_pin_order_wrong/swapped.def \
 		'dev1_inj_flit[0]' 'dev1_rel_data[0]'
-	@set -o pipefail; if python3 scripts/eco_check.py pin-order $(ECO_BASE_DEF) $(CHECKS)/eco_pin_order_wrong/swapped.def \
+	@python3 scripts/views.py pin-order $(CHECKS)/eco_pin_order_wrong/swapped.def \
+		$(CHECKS)/eco_pin_order_wrong/swapped_pins.txt --label "the ECO layout with two pins swapped"
+	@set -o pipefail; if python3 scripts/eco_check.py pin-order $(ECO_BASE_PINS) $(CHECKS)/eco_pin_order_wrong/swapped_pins.txt \
 		| tee $(CHECKS)/eco_pin_order_wrong/check.log; then \
 		echo "eco-pin-order-wrong: the check passed two swapped pins"; echo "eco-pin-order-wrong: FAIL"; exit 1; fi
 	@grep -q '^eco check: the sequence differs' $(CHECKS)/eco_pin_order_wrong/check.log \
