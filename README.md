@@ -16,23 +16,25 @@ fill-bus pins on all four edges.
 
 ## Status
 
-Two layouts are built from this repository, and both are signed off. The base
-block (run r04) gives SIGNOFF PASS in run f06. The late ECO on it (run e02),
-which moves device port 1 to the north edge and raises the mesh budgets to
-515 ps, gives SIGNOFF PASS in its own sign-off, run f07. Runs f08 and f09
-repeated both on commit `ed0a7ea` against the recorded figures, and passed
-again. The figures below come from the RTL, bench and scripts of commit
-`ec502b7`, which the later commits leave unchanged.
+This is release 1.0. The RTL is frozen at commit `ec502b7`, and the outline
+of 194.616 x 131.220 µm stands in the locked limits (`die_area_um2` at most
+25,538 µm²). Two layouts are built from this repository: the base block, and
+the late ECO on it, which moves device port 1 to the north edge and raises
+the mesh budgets to 515 ps. The release sign-off of both runs on this
+commit with `make signoff`, which rebuilds both layouts, runs the sign-off
+command with its release bars on each, the project's own checks and the ECO
+checks, and writes the hand-off folders. Its figures are recorded in
+*Joliet-XP runs* (`runs/runs.rst`).
 
-That commit adds the fixes of the second plan review (*Joliet-XP design
-review*, rows R12 to R15): both resets now assert on clock edges, so a
-running neighbour never samples a handshake output that falls between its
-edges, and each inject port has a third slot, so that an L2 that registers its
-credit still sends one flit a cycle. It also gates each SRAM clock by its read
-or write enable (row R16), which takes the workload's power from 183 mW to
-112.6 mW. The RTL of this commit is proposed for freeze, with the outline of
-194.616 x 131.220 µm, which the routed base fills to 47.8%. The outline is a
-project setting until it joins the locked limits.
+The hand-off folders are `build/handoff/base` and `build/handoff/eco`, each
+with a manifest (section "Hand-off views" below). How to build them into the
+die is in [doc/integration.rst](doc/integration.rst).
+
+Closed since the layouts of `ec502b7` were signed off (runs f06 to f09): the
+outline joined the limits, the hand-off views and their stand-alone SDCs, the
+integration notes, the testbench's `wait_cycles`, which could return a cycle
+early in Verilator and now counts bench cycles, and the flow's fallback to
+one machine's install path when `FLOW_HOME` is unset.
 
 Open items:
 
@@ -43,16 +45,13 @@ Open items:
   ahead of each input's slots saved only 624 cells and cost the hold margin
   (trial t02). A delay sized for each bit's latest slot, or input registers
   clocked a little early, is not tried.
+* Four mutants survive the testbench (29 of 30 and 17 of 20 are caught).
+  The f06 record argues that none of them changes an output, by reasoning and
+  not by proof, so no test was added for them.
 * The design is about 27,000 synthesized cells, not the planned 47,000. The
   planned size is corrected in *Joliet-XP specification*, section "Sizes".
 * Joliet-XP is one flat level, so flat timing across a hierarchy does not
   apply.
-* Four mutants survive the testbench (29 of 30 and 17 of 20 are caught).
-  The f06 record argues that none of them changes an output, by reasoning and
-  not by proof, so no test was added for them.
-* The testbench's `wait_cycles`, called late in a cycle whose clock event has
-  already fired, can return one cycle early in Verilator. The reset cases
-  wait on clock edges, and the other calls were not reviewed for this.
 
 A simulator fault was met in the gate-level runs: it evaluated netlist logic
 fed only by writes through the bench's virtual interface once at time 0. The
@@ -104,25 +103,28 @@ run r04 and the ECO column from run f07 on run e02 (*Joliet-XP runs*, in
 | `make place` | synthesis, floorplan, power grid, scan, placement and placed timing at 425 and 515 ps |
 | `make layout views` | the rest of the flow: clock tree, routing, fill, final database, DEF, netlist, parasitics, GDS and timing views |
 | `make eco` | the late ECO on the routed base, with its own final database, GDS and views in `build/eco/` |
-| `make signoff` | both layouts from a clean checkout to GDS, then the sign-off command and the project's own checks for each |
+| `make signoff` | both layouts from a clean checkout to GDS, then the sign-off command with its release bars and the project's own checks for each, and the hand-off folders |
 | `make own-checks`, `make eco-checks` | scan shift, reset-X, SLVT, utilization, clock report and routed timing at 515 ps; the ECO's pin order and changed cells |
+| `make handoff` | the hand-off folders of both layouts, after both sign-offs |
 | `make model` | the Murphi protocol models, outside CI (needs Debian's `rumur`) |
 
 The project needs the `signoff` command, which is its sign-off, and a machine
-with OpenROAD, KLayout, Verilator and the ASAP7 platform of
+with OpenROAD, OpenSTA (`sta`), KLayout, Verilator and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the steps each one runs
 are listed in [tools/README.rst](tools/README.rst).
 
-Hand-off views of both layouts are written under `build/flow/` (base) and
-`build/eco/` (ECO): the routed database `10_final.odb`, `final.gds`,
-`final.def`, `final.v`, `final.spef`, the timing views `views/joliet_xp_{ss,tt,ff}.lib`
-and the abstract `views/joliet_xp.lef`, and the pin order `pin_order.txt`
-(written by `make eco-checks`). The scan chain order is in
-`build/flow/reports/scan_chains.rpt`. The constraints are
-`constraints/func.sdc` and `constraints/shift.sdc`, read with
-`MESH_BUDGET_PS=515` for the ECO. The ECO's changed cells are counted in
-`build/eco/reports/eco_changes.rpt`.
+## Hand-off views
+
+`make handoff`, which `make signoff` runs last, writes one folder for each
+layout, `build/handoff/base` and `build/handoff/eco`. Each holds the GDS, the
+LEF abstract, Liberty timing models at SS, TT and FF, the routed netlist,
+DEF and SPEF, an SDC for each mode (`func` at 425 ps mesh budgets for the
+base and 515 ps for the ECO, and `shift`), the pin order, the scan chains and,
+for the ECO, the instance changes. Its `manifest.txt` gives the commit, the
+layout and sign-off it comes from, one line for each file, and each SDC's
+worst slacks as read back alone in a fresh timing session, beside
+sign-off's.
 
 ## Documents
 
@@ -131,6 +133,7 @@ and the abstract `views/joliet_xp.lef`, and the pin order `pin_order.txt`
 | [doc/spec.rst](doc/spec.rst) | the specification: pipeline, credit loop, links, staging store, clocks, floorplan, power, sizes and the ECO |
 | [doc/interface.rst](doc/interface.rst) | every port and register, and the outcome wherever requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan and later, with their fixes and tests |
+| [doc/integration.rst](doc/integration.rst) | integration notes: which layout to take, clocks, port timing, resets, scan, power |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [model/murphi/README.rst](model/murphi/README.rst) | the protocol models |
 | [runs/runs.rst](runs/runs.rst) | the run table and the record of each run that decided something |
