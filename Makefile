@@ -285,7 +285,7 @@ export PNR STA
 handoff: views eco
 	@failed=""; \
 	bash scripts/handoff.sh base $(FLOW) 425 $(BUILD)/signoff/joliet_xp $(HANDOFF)/base || failed="$$failed base"; \
-	bash scripts/handoff.sh eco $(ECO) $(ECO_BUDGET_PS) $(BUILD)/signoff/joliet_xp_eco $(HANDOFF)/eco \
+	bash scripts/handoff.sh ECO $(ECO) $(ECO_BUDGET_PS) $(BUILD)/signoff/joliet_xp_eco $(HANDOFF)/eco \
 		$(FLOW)/final.def || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory handoff-wrong || failed="$$failed handoff-wrong"; \
 	echo "handoff: failed:$${failed:- none}"; \

@@ -79,7 +79,7 @@ def main():
     failures = []
 
     verdict, when, figures = read_signoff(args.signoff)
-    built = folder / f"{DESIGN}.def"
+    built = Path(args.layout) / "final.def"
     lines = [
         f"Joliet-XP hand-off views, {args.label} layout",
         "(written by scripts/handoff_manifest.py)",
