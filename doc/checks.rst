@@ -208,9 +208,10 @@ Clock report
 The sign-off measures skew and insertion delay on the registers of one
 hierarchy level, without the macros and without the registers' roles. Both
 clock trees of Joliet-XP and the macro branch are therefore measured here.
-``scripts/clock_report.tcl`` reads the final database, the extracted
-parasitics and ``constraints/func.sdc`` with propagated clocks, one corner a
-session as the sign-off does, because several corners in one session mix
+``scripts/clock_report.tcl`` reads the final database, the parasitics of the
+views (``views/joliet_xp.spef``, extracted as sign-off extracts) and
+``constraints/func.sdc`` with propagated clocks, one corner a session as the
+sign-off does, because several corners in one session mix
 their latencies. ``make clock-report`` runs it at SS, FF and TT
 (``CLOCK_CORNERS``). The log of each corner is in ``build/checks/clock_report/``.
 
@@ -377,7 +378,7 @@ Routed timing at the ECO budget
 
 The ECO may not change logic, so the routed block must already meet timing
 with the mesh budget of 515 ps that the ECO brings. ``scripts/timing_check.tcl``
-reads the final database, the extracted parasitics and one mode's SDC with
+reads the final database, the parasitics of the views and one mode's SDC with
 propagated clocks, at one corner a session. It prints the worst setup and
 hold slack, their total negative slack and the number of failing endpoints,
 and writes the five worst endpoints of each path group and the worst path of
@@ -481,7 +482,11 @@ On the final database of run r04 (commit 6cdd050) the check printed:
      - 0
 
 The check passes on that database, with 11.3 ps of setup at 515 ps at SS and
-7.1 ps of hold at FF. The input delay counts from the register nearest the
+7.1 ps of hold at FF. Those figures rest on the layout tool's own extraction.
+Since release 1.0 the check reads the parasitics of the views, extracted as
+sign-off extracts, and on the same layout (run f10) it prints 14.1 ps of setup
+at 515 ps and 12.7 ps of hold at SS, 4.8 ps of hold at FF, and 42.8 ps of
+setup at 425 ps, within 1.5 ps of sign-off's figures. The input delay counts from the register nearest the
 ``clk`` mean, taken early, and the capturing register is taken late, so an
 input path has to cover the 5% derates of the tree on both sides as well as
 the uncertainty. On commit 74ff9ed one such path missed hold by 0.4 ps at FF

@@ -286,7 +286,8 @@ signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
 draws 112.5 mW at TT, 89.0 mW of it in the 18 SRAMs (run f10). Its own static
-drop is 1.27% of the supply on each rail, fed from its pins (run f10). The 3%
+drop, fed from its pins, is 1.28% of the supply on VDD (8.9 mV) and 1.27% on
+VSS, at the port buffers of the east edge (run f10). The 3%
 limit covers the whole path from the bump, and the block's drop and the top's
 drop add, so the top's grid has the remaining 1.7% to the block's pins.
 
