@@ -484,7 +484,7 @@ On the final database of run r04 (commit 6cdd050) the check printed:
 The check passes on that database, with 11.3 ps of setup at 515 ps at SS and
 7.1 ps of hold at FF. Those figures rest on the layout tool's own extraction.
 Since release 1.0 the check reads the parasitics of the views, extracted as
-sign-off extracts, and on the same layout (run f10) it prints 14.1 ps of setup
+sign-off extracts, and on the same layout (run f14) it prints 14.1 ps of setup
 at 515 ps and 12.7 ps of hold at SS, 4.8 ps of hold at FF, and 42.8 ps of
 setup at 425 ps, within 1.5 ps of sign-off's figures. The input delay counts from the register nearest the
 ``clk`` mean, taken early, and the capturing register is taken late, so an

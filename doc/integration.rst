@@ -10,8 +10,8 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.0 runs are f10 (base) and f11 (ECO), made by ``make signoff`` on the
-release commit.
+release 1.0 runs are f14 (base) and f15 (ECO), made by ``make signoff`` on the
+release commit ``faff017``.
 
 
 Hand-off folders
@@ -97,8 +97,8 @@ sits and in the mesh budgets they are signed off at.
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
    * - Sign-off
-     - f10
-     - f11
+     - f14
+     - f15
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -143,7 +143,7 @@ block's constraints declare both at their pins with no latency and no skew
 between them, and time the paths between them as ordinary paths, with 28 ps of
 setup and 8 ps of hold uncertainty. Deliver the two rising edges to the pins of
 each stop within the margins below. They are the worst slacks of the paths
-between the two clocks in mode ``func``, as the hand-off read-backs of runs f10 and f11
+between the two clocks in mode ``func``, as the hand-off read-backs of runs f14 and f15
 timed them, the smaller of the two revisions at each corner. Setup on these
 paths has over 170 ps to spare, so hold binds.
 
@@ -170,7 +170,7 @@ unused.
 
 Each pin drives one clock tree. The top balances the 64 stops against the mean
 arrival at each tree's registers, measured from the pin (clock report of run
-f10, *Joliet-XP own checks*, section "Clock report").
+f14, *Joliet-XP own checks*, section "Clock report").
 
 .. list-table:: Insertion delay, pin to registers
    :header-rows: 1
@@ -200,7 +200,7 @@ balances. The ECO leaves the trees as they are.
 
 The pins load the top's clock net with 7.36 fF (``clk``) and 5.87 fF
 (``axi_clk``) at SS, 7.72 and 5.90 fF at TT, and 8.28 and 5.95 fF at FF
-(the base's timing models of run f10).
+(the base's timing models of run f14).
 
 
 Port timing
@@ -285,9 +285,9 @@ block. Connect the top's bumps or its M9 grid to them. M8 and M9 carry no
 signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
-draws 112.5 mW at TT, 89.0 mW of it in the 18 SRAMs (run f10). Its own static
+draws 112.5 mW at TT, 89.0 mW of it in the 18 SRAMs (run f14). Its own static
 drop, fed from its pins, is 1.28% of the supply on VDD (8.9 mV) and 1.27% on
-VSS, at the port buffers of the east edge (run f10). The 3%
+VSS, at the port buffers of the east edge (run f14). The 3%
 limit covers the whole path from the bump, and the block's drop and the top's
 drop add, so the top's grid has the remaining 1.7% to the block's pins.
 

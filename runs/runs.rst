@@ -212,6 +212,116 @@ placement parasitics.
      - 0
      - 0
      - 40,893 cells
+   * - t03
+     - e4b5a31 and changes
+     - sign-off and hand-off read-back, before the release
+     - +44.3 ps
+     - +14.3 ps (ECO)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - r05
+     - e362df5
+     - routed, GDS, release 1.0 (rebuilt in f10 to f17)
+     - +35.4 ps
+     - +11.5 ps
+     - 0
+     - +7.1 ps (FF)
+     - 0
+     - 0
+     - 6,430 µm², 47.8% util.
+   * - e03
+     - e362df5
+     - ECO on r05, routed, GDS, release 1.0
+     - +34.4 ps
+     - +10.8 ps
+     - 0
+     - +7.3 ps (FF)
+     - 0
+     - 0
+     - 6,436 µm², 47.8% util.
+   * - f10
+     - e362df5
+     - release candidate sign-off of r05, SIGNOFF PASS
+     - +44.3 ps
+     - +14.1 ps (own check)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - f11
+     - e362df5
+     - release candidate sign-off of e03, SIGNOFF PASS
+     -
+     - +14.3 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0
+     - 40,893 cells
+   * - f12
+     - e362df5
+     - f10 from a clean checkout, SIGNOFF PASS
+     - +44.3 ps
+     - +14.1 ps (own check)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - f13
+     - e362df5
+     - f11 from a clean checkout, SIGNOFF PASS
+     - 
+     - +14.3 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0
+     - 40,893 cells
+   * - f14
+     - faff017
+     - release 1.0 sign-off of the base, SIGNOFF PASS
+     - +44.3 ps
+     - +14.1 ps (own check)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - f15
+     - faff017
+     - release 1.0 sign-off of the ECO, SIGNOFF PASS
+     - 
+     - +14.3 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0
+     - 40,893 cells
+   * - f16
+     - faff017
+     - f14 from a clean checkout, SIGNOFF PASS
+     - +44.3 ps
+     - +14.1 ps (own check)
+     - 0
+     - +4.8 ps (FF)
+     - 0
+     - 0
+     - 40,835 cells
+   * - f17
+     - faff017
+     - f15 from a clean checkout, SIGNOFF PASS
+     - 
+     - +14.3 ps
+     - 0
+     - +5.4 ps (FF)
+     - 0
+     - 0
+     - 40,893 cells
 
 s01: first synthesis and the choice of depth
 ============================================
@@ -840,3 +950,182 @@ by side). Every figure equalled its record::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS joliet_xp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+
+
+t03: the hand-off read back against sign-off
+============================================
+
+Before the release both layouts were rebuilt from an empty build folder on
+commit e4b5a31 with the changes of the release in the working tree, and both
+sign-offs ran on them (SIGNOFF PASS, 29 and 30 passed, record 19 of 19). The
+testbench fix of ``wait_cycles`` landed while they ran, so their bench checks
+may have read either version. The runs served to compare the first hand-off
+SDCs with sign-off, one mode and corner a session in OpenSTA.
+
+The first read-back of the base took the layout tool's own extraction
+(``final.spef``) and read the worst setup at SS 9.3 ps below sign-off's. The
+worst path was the same (``dev0_rel_ready`` to the clock gate of
+``u_store0.u_skid.gen_slot[1]``), and each cell on it was slower: the port
+net ``net222`` had 8.10 fF where sign-off's SPEF has 7.64 fF. The layout
+tool's extraction of the routed DEF gave the same 8.10 fF, and OpenROAD's
+extraction of that DEF with the kit's rules and cut resistances equalled
+sign-off's SPEF line for line. The views and the hand-off therefore take
+OpenROAD's extraction (``flow/extract.tcl``).
+
+The shift SDC then read back 3.7 ns more setup slack than sign-off and 34 ps
+more hold. The kit's clock gates hold their clock arc on
+``(ENA) + (!ENA * SE)``, and OpenSTA stops the clock at a gate whose ``SE`` is
+held at 1, so every gated register went untimed. The read-back now drops the
+condition in a run-time copy of each SEQ Liberty, as sign-off does.
+
+.. list-table:: Read-back of the base against sign-off (ps)
+   :header-rows: 1
+
+   * - Figure
+     - sign-off
+     - layout tool's SPEF, kit Liberty
+     - OpenROAD's SPEF, gate arcs without the condition
+   * - ``func`` setup at SS
+     - 44.3
+     - 35.0
+     - 42.6
+   * - ``func`` hold at FF
+     - 4.8
+     - 7.1
+     - 4.8
+   * - ``shift`` setup at SS (ECO)
+     - 5,479.5
+     - 9,156.2
+     - 5,479.9
+
+The remaining gap of up to 1.8 ps comes from the reference pins. Sign-off
+takes the register nearest the mean at each corner alone, and the hand-off
+SDC names one pin for all three corners. The own checks on the final
+database (clock report, timing at 515 ps) now read the extracted SPEF too.
+
+
+f10 to f13: the release candidate
+=================================
+
+``make signoff`` ran on commit e362df5 twice side by side, in the team's
+build folder (f10, f11) and in a fresh clone with an empty HOME (f12, f13).
+Each rebuilt both layouts from the RTL in 8 minutes (r05 and e03) and took
+an hour in all. Both gave SIGNOFF PASS for the base and the ECO with the
+release bars, 11 of 11 own checks, 4 of 4 ECO checks and both hand-off
+folders. The two builds wrote byte-identical DEFs. The clone ran without the
+lock folder beside it, so its lock check was not applicable.
+
+The manifest gave the time of the DEF copied into the folder as the layout's
+routing time, and the ECO's folder called its layout "eco". Both were fixed in
+2d930f5, and the release ran again.
+
+
+f14 to f17: release 1.0
+=======================
+
+``make signoff`` ran on commit faff017 twice side by side, each in a fresh
+clone with its own build folder (f14 and f15, then f16 and f17 with an empty
+HOME). Each rebuilt r05 and e03 from the RTL, ran both sign-offs with the
+release bars (``--release -j 8``), the own checks, the ECO checks and the
+hand-off, and took 68 minutes. Every step passed in both. The two builds
+wrote byte-identical DEFs, and their GDS and SPEF files differ only in their
+time stamps. The summary lines of f14, the base::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size         2 of 2 items passed, 28 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  crossings    4 of 4 items passed, 126 s
+    PASS  grid         7 of 7 items passed, 164 s
+    PASS  placement    4 of 4 items passed, 190 s
+    PASS  bench        16 of 16 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  rtl          6 of 6 items passed, 279 s
+    PASS  coverage     6 of 6 items passed, 289 s
+    PASS  parasitics   3 of 3 items passed, 311 s
+    PASS  electrical   13 of 13 items passed, 311 s
+    PASS  corners      11 of 11 items passed, 312 s
+    PASS  slack        36 of 36 items passed, 316 s
+    PASS  lvs          7 of 7 items passed, 346 s
+    PASS  macros       7 of 7 items passed, 390 s
+    PASS  power        4 of 4 items passed, 702 s
+    PASS  routing      5 of 5 items passed, 826 s
+    PASS  gatesim      24 of 24 items passed, 941 s
+    PASS  ir           2 of 2 items passed, 1083 s
+    PASS  drc          3 of 3 items passed, 1158 s
+    PASS  mutants      2 of 2 items passed, 1210 s
+    PASS  exceptions   3 of 3 items passed, 1648 s
+    PASS  clocks       16 of 16 items passed, 1649 s
+    PASS  constrained  19 of 19 items passed, 1650 s
+    PASS  sdc          21 of 21 items passed, 1652 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS joliet_xp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and the last lines of f15, the ECO::
+
+    PASS  frozen       7 of 7 items passed, 287 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS joliet_xp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The goals now hold ``die_area_um2`` (25,538 µm², at most 25,538), and the
+record check found all 19 recorded figures equal to those of f06 and f07. The
+clones have no lock folder beside them, so their lock check was not
+applicable. ``signoff lock`` in the team's checkout of the same commit gave
+``LOCK PASS``, and f10 there passed the lock check (2 of 2 items).
+
+.. list-table:: Release 1.0 (f14 and f15)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup at SS, func
+     - +44.3 ps (425 ps budgets)
+     - +14.3 ps (515 ps budgets)
+   * - hold at SS, FF
+     - +14.4, +4.8 ps
+     - +12.7, +5.4 ps
+   * - setup in shift at SS
+     - +5.48 ns
+     - +5.48 ns
+   * - static drop, VDD and VSS
+     - 1.28%, 1.27%
+     - 1.28%, 1.27%
+   * - power on the workload (TT)
+     - 112.5 mW, 89.0 mW in the SRAMs
+     - 112.8 mW
+   * - mutants caught, all and control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - own checks
+     - 11 of 11
+     - 4 of 4 ECO checks
+   * - timing-515 (own check), setup at SS, hold at FF
+     - +14.1 ps, +4.8 ps
+     -
+   * - ECO changes, each cell once
+     -
+     - 58 added, 135 resized, 249 moved: 442 of 42,869 (1.03%)
+
+The manifests of both hand-off folders of f14 are in ``runs/handoff/``, as
+``scripts/handoff_manifest.py`` wrote them. Each SDC read back within 1.8 ps
+of sign-off's worst setup and hold slack in both modes at every corner, and
+``make handoff-wrong`` saw the read-back fail on a ``clk`` period of 1000 ps
+and on a port that the block lacks.
+
+The testbench's ``wait_cycles`` now counts bench cycles (commits ddb0ca2 and
+d16819c). Run with the old helper and a check of the cycle count, all 12
+runs failed in Verilator at the first early return (``wait_cycles(16)
+returned in cycle 60, expected 61``), while the four-state simulator passed
+them. One case had been set up around the early return: the short ``rst_n``
+pulse of ``resets`` started on the wrong ``axi_clk`` phase in the four-state
+simulator, and it now skips one ``clk`` edge when ``axi_clk`` is high. No
+verdict changed: the bench passed 12 of 12, the gate-level bench 24 of 24, and
+the mutants were caught as before, with the same four survivors.

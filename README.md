@@ -16,25 +16,33 @@ fill-bus pins on all four edges.
 
 ## Status
 
-This is release 1.0. The RTL is frozen at commit `ec502b7`, and the outline
-of 194.616 x 131.220 µm stands in the locked limits (`die_area_um2` at most
-25,538 µm²). Two layouts are built from this repository: the base block, and
-the late ECO on it, which moves device port 1 to the north edge and raises
-the mesh budgets to 515 ps. The release sign-off of both runs on this
-commit with `make signoff`, which rebuilds both layouts, runs the sign-off
-command with its release bars on each, the project's own checks and the ECO
-checks, and writes the hand-off folders. Its figures are recorded in
-*Joliet-XP runs* (`runs/runs.rst`).
+This is release 1.0, at commit `faff017`. Its RTL is that of commit
+`ec502b7`, frozen there, and the outline of 194.616 x 131.220 µm stands in
+the locked limits (`die_area_um2` at most 25,538 µm²). Two layouts are built
+from this repository: the base block (run r05), and the late ECO on it
+(run e03), which moves device port 1 to the north edge and raises the mesh
+budgets to 515 ps. `make signoff` on `faff017` rebuilt both, and the sign-off
+command with its release bars gave SIGNOFF PASS for the base (run f14) and
+for the ECO (run f15). The own checks (11 of 11), the ECO checks (4 of 4) and
+the hand-off passed with them. A second `make signoff` from a clean checkout
+with an empty HOME (runs f16 and f17) passed the same way, with the same
+DEFs. Both ran in clones without the lock folder beside them, so their lock
+check was not applicable; `signoff lock` in the checkout of the same commit
+gives LOCK PASS. Every figure below comes from f14 and f15 (*Joliet-XP
+runs*, `runs/runs.rst`), and later commits change documents only.
 
 The hand-off folders are `build/handoff/base` and `build/handoff/eco`, each
-with a manifest (section "Hand-off views" below). How to build them into the
-die is in [doc/integration.rst](doc/integration.rst).
+with a manifest (section "Hand-off views" below), and the manifests of f14
+are in `runs/handoff/`. How to build the block into the die is in
+[doc/integration.rst](doc/integration.rst).
 
 Closed since the layouts of `ec502b7` were signed off (runs f06 to f09): the
-outline joined the limits, the hand-off views and their stand-alone SDCs, the
-integration notes, the testbench's `wait_cycles`, which could return a cycle
-early in Verilator and now counts bench cycles, and the flow's fallback to
-one machine's install path when `FLOW_HOME` is unset.
+outline joined the limits, the hand-off views with their stand-alone SDCs and
+manifests, the integration notes, the testbench's `wait_cycles`, which could
+return a cycle early in Verilator and now counts bench cycles, and the flow's
+fallback to one machine's install path when `FLOW_HOME` is unset. The views'
+parasitics now come from the same extractor as sign-off's, because the layout
+tool's own extraction read setup 9.3 ps worse (run t03).
 
 Open items:
 
@@ -61,19 +69,19 @@ run f01).
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and 28/8 ps of uncertainty, and
-hold is also checked at FF. The base column comes from run f06 on the routed
-run r04 and the ECO column from run f07 on run e02 (*Joliet-XP runs*, in
+hold is also checked at FF. The base column comes from run f14 on the routed
+run r05 and the ECO column from run f15 on run e03 (*Joliet-XP runs*, in
 `runs/runs.rst`), with the project's own checks on the same databases.
 
-| Target | Specification | Base (f06) | ECO (f07) |
+| Target | Specification | Base (f14) | ECO (f15) |
 |---|---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +44.3 ps | setup +14.3 (at 515 ps) ps |
-| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 3.1 ps apart at SS | timed with `clk` |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +44.3 ps | setup +14.3 ps (at 515 ps) |
+| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 3.3 ps apart at SS | timed with `clk` |
 | Scan shift | 100 MHz, mode `shift` | setup +5.48 ns | setup +5.48 ns |
 | Hold | no violation at SS and FF | +14.4 ps (SS), +4.8 ps (FF) | +12.7 ps (SS), +5.4 ps (FF) |
-| Mesh port budgets | 425 ps, 515 ps after the ECO | met at 425 ps, and at 515 ps with +11.3 ps (timing-515) | met at 515 ps |
+| Mesh port budgets | 425 ps, 515 ps after the ECO | met at 425 ps, and at 515 ps with +14.1 ps (timing-515) | met at 515 ps |
 | Device, fill and AXI4-Lite budgets | 380, 425 and 755 ps | met | met |
-| Port-register spread | 5% of the period or 30 ps | 21.2 ps (SS, clock report) | met (sign-off clocks) |
+| Port-register spread | 5% of the period or 30 ps | 20.8 ps (SS, clock report) | met (sign-off clocks) |
 | Device port 1 pins | west, then the west half of the north edge | west edge | north edge, 46 to 96 µm, same order (eco-pin-order) |
 | ECO changes | at most 4% of instances, no logic, clock tree frozen | | 442 cells (1.03%), frozen ports, logic and clock tree pass |
 | ECO equivalence | proved equal to the frozen RTL | equiv and rtl pass | equiv and rtl pass |
@@ -82,17 +90,17 @@ run r04 and the ECO column from run f07 on run e02 (*Joliet-XP runs*, in
 | Pin sides and macro orientation | by interface, stores R0 east and MY west | as specified (floorplan check) | as specified |
 | Signal layers | M1 to M7 | M2 to M7, nothing above | the same |
 | SLVT share | at most 32% of cells | 0% | 0% |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 1.27% (VDD), 1.27% (VSS) | 1.27% (VDD), 1.27% (VSS) |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.28% (VDD), 1.27% (VSS) | 1.28% (VDD), 1.27% (VSS) |
 | Mesh output rate | one flit a cycle | 1.000 | 1.000 |
 | Device port rate | one line per four cycles | 1.000 | 1.000 |
 | Inject port rate, whole stop | one flit a cycle each, six in all (registered L2) | 1.000, 6.000 | 1.000, 6.000 |
 | Hop latency without contention | at most four cycles | three cycles (bench run back_to_back) | the same |
-| Size | about 47,000 cells (ceiling 94,000) | 26,625 synthesized, 40,835 routed | 40,893 routed |
+| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 40,835 routed | 40,893 routed |
 | Coverage | 90% of lines and branches | 100% and 100%, three points excluded with reasons | the same |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | Gate-level bench | every run from random starts | 24 of 24 | 24 of 24 |
 | DRC, LVS | pass | pass | pass |
-| Power on the workload | none | 112.6 mW at TT, 89.0 mW of it the 18 SRAMs | 112.9 mW |
+| Power on the workload | none | 112.5 mW at TT, 89.0 mW of it the 18 SRAMs | 112.8 mW |
 
 ## Using the repository
 
