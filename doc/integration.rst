@@ -29,8 +29,9 @@ signed off. Each folder holds:
    * - File
      - Contents
    * - ``manifest.txt``
-     - the commit, the layout and sign-off runs, one line per file with its
-       size and checksum, and the SDC read-back against sign-off
+     - the commit, the layout and the sign-off report behind it, one line
+       per file with its size and checksum, and the SDC read-back against
+       sign-off
    * - ``joliet_xp.gds``
      - the layout, with the 18 SRAM macros as black boxes
    * - ``joliet_xp.lef``

@@ -1129,3 +1129,6 @@ pulse of ``resets`` started on the wrong ``axi_clk`` phase in the four-state
 simulator, and it now skips one ``clk`` edge when ``axi_clk`` is high. No
 verdict changed: the bench passed 12 of 12, the gate-level bench 24 of 24, and
 the mutants were caught as before, with the same four survivors.
+
+``.ci/run`` on a clean clone of f5d5ef1, which records these runs, passed its
+eight steps with an empty HOME in 4.4 minutes.
