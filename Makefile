@@ -42,7 +42,7 @@ endef
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
-	eco signoff-eco eco-checks handoff handoff-wrong
+	eco signoff-eco eco-checks handoff handoff-wrong hold-report
 
 synth: $(NETLIST)
 
@@ -70,7 +70,7 @@ $(FLOW)/reports/timing_%.rpt: $(FLOW)/6_place.odb flow/report_timing.tcl $(FLOW_
 	$(call run_stage,report_timing,_$*,MESH_BUDGET_PS=$*)
 
 # Clock tree, routing and the final views
-LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl $(FLOW_SDC)
+LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/hooks/repair.tcl $(FLOW_SDC)
 
 $(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/clock_tree.tcl tools/hooks/clock_tree.tcl $(LATE_COMMON)
 	$(call run_stage,clock_tree)
@@ -78,11 +78,21 @@ $(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/clock_tree.tcl tools/hooks/clock_tre
 $(FLOW)/8_route.odb: $(FLOW)/7_cts.odb flow/global_route.tcl $(LATE_COMMON)
 	$(call run_stage,global_route)
 
-$(FLOW)/9_detail_route.odb: $(FLOW)/8_route.odb flow/detail_route.tcl $(LATE_COMMON)
+$(FLOW)/9_detail_route.odb $(FLOW)/9_detail_route.def &: $(FLOW)/8_route.odb flow/detail_route.tcl $(LATE_COMMON)
 	$(call run_stage,detail_route)
 
+# Parasitics of the routed block, extracted as sign-off does, for its hold repair
+%/9_detail_route.spef: %/9_detail_route.def %/9_detail_route.odb flow/extract.tcl $(FLOW_COMMON)
+	@echo "flow: extract of $< started"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ FLOW_BUILD=$* $(OPENROAD) -no_splash -exit flow/extract.tcl > $*/logs/extract_routed.log 2>&1 \
+		|| { tail -n 20 $*/logs/extract_routed.log; echo "flow: extract failed, log in $*/logs/extract_routed.log"; exit 1; }
+	@grep '^extract' $*/logs/extract_routed.log
+
+$(FLOW)/9_route_hold.odb: $(FLOW)/9_detail_route.odb $(FLOW)/9_detail_route.spef flow/route_hold.tcl $(LATE_COMMON)
+	$(call run_stage,route_hold)
+
 $(FLOW)/10_final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef &: \
-		$(FLOW)/9_detail_route.odb flow/final.tcl $(LATE_COMMON)
+		$(FLOW)/9_route_hold.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final)
 
 # Stream the cells' layouts into the routed design
@@ -250,17 +260,27 @@ VIEW_FILES := $(foreach corner,ss tt ff,views/joliet_xp_$(corner).lib) views/jol
 
 views: $(addprefix $(FLOW)/,$(VIEW_FILES))
 
+# Hold report of a routed layout: hold cells by unit and slot, port registers'
+# clock arrival and hold slack, and the clk tree's levels
+%/reports/hold_ports.rpt: %/10_final.odb %/views/joliet_xp.spef flow/hold_report.tcl $(LATE_COMMON)
+	$(call run_stage,hold_report,,FLOW_BUILD=$*,$*)
+
+hold-report: $(FLOW)/reports/hold_ports.rpt $(ECO)/reports/hold_ports.rpt
+
 # Late ECO on the routed block: device port 1 to the north edge, mesh budgets at 515 ps
 # The stages run in their own folder and keep their logs there.
 ECO := $(BUILD)/eco
 ECO_BUDGET_PS := 515
 
-$(ECO)/9_detail_route.odb: $(FLOW)/10_final.odb flow/eco.tcl $(LATE_COMMON)
+$(ECO)/9_detail_route.odb $(ECO)/9_detail_route.def &: $(FLOW)/10_final.odb flow/eco.tcl $(LATE_COMMON)
 	@mkdir -p $(ECO)/logs
 	$(call run_stage,eco,,FLOW_BUILD=$(ECO) ECO_BASE=$(FLOW)/10_final.odb,$(ECO))
 
+$(ECO)/9_route_hold.odb: $(ECO)/9_detail_route.odb $(ECO)/9_detail_route.spef flow/route_hold.tcl $(LATE_COMMON)
+	$(call run_stage,route_hold,,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(ECO))
+
 $(ECO)/10_final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: \
-		$(ECO)/9_detail_route.odb flow/final.tcl $(LATE_COMMON)
+		$(ECO)/9_route_hold.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final,,FLOW_BUILD=$(ECO),$(ECO))
 
 $(ECO)/views/joliet_xp_%.lib: $(ECO)/10_final.odb $(ECO)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)

@@ -52,14 +52,68 @@ proc report_corners {stage} {
 }
 
 # Repair hold with the delay cells freed for this step alone
-# Most hold misses are at input ports, whose minimum delay is 0 against the
-# mean clock arrival, and one delay cell replaces two or three buffers there.
-proc repair_hold {} {
-  global hold_margin hold_cells
+# The first pass leaves the scan inputs out and repairs every other path to the
+# full margin. The second repairs the scan inputs, each fed by its neighbour in
+# the chain over a few microns, to the scan margin (settings.tcl).
+proc repair_hold {{full_margin ""} {scan_margin ""}} {
+  global hold_margin scan_hold_margin hold_cells
+  if {$full_margin eq ""} {
+    set full_margin $hold_margin
+  }
+  if {$scan_margin eq ""} {
+    set scan_margin $scan_hold_margin
+  }
+  source $::env(FLOW_TOOL_HOOKS)/repair.tcl
   set cells [get_lib_cells $hold_cells]
+  set scan_flops [get_lib_cells SDFH*]
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $hold_margin
+  set_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $full_margin {*}$hold_repair_tool_args
+  unset_disable_timing -from CLK -to SI $scan_flops
+  repair_timing -hold -hold_margin $scan_margin {*}$hold_repair_tool_args
   set_dont_use $cells
+}
+
+# Legalize the named cells alone, the others held in place
+proc place_changed {names} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -sorted $names [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute the given nets after an incremental change, then fill the rows again
+# Returns the router's violation count.
+proc reroute_and_fill {nets drc_report} {
+  global filler_cells
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  puts "route: [llength $nets] nets rerouted, $violations violations after detailed routing"
+
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  return $violations
 }
 
 # Find a pin's clock arrival at one corner, midway between early and late

@@ -67,3 +67,4 @@ if {$violations > 0} {
 }
 report_utilization detail_route
 save_stage 9_detail_route
+write_def $build_dir/9_detail_route.def

@@ -116,21 +116,13 @@ foreach port $ports {
 puts "eco: [llength $moved] port cells moved"
 
 # Legalize the moved cells alone
-proc place_changed {names} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -sorted $names [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 place_changed [lsort $moved]
+
+# Route the moved nets globally before timing them
+# Until then the global routes of the moved port nets are the base's, and the
+# hold of the moved inject port read 17 ps better than extraction (run t07).
+global_route -end_incremental
+global_route -start_incremental
 
 # Repair the port paths at the new budget
 estimate_parasitics -global_routing
@@ -138,7 +130,9 @@ report_corners "eco before repair"
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -few_cells \
   -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set before [llength [$block getInsts]]
+repair_hold
+puts "repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 report_corners "eco after repair"
 
 # Legalize what repair added or changed
@@ -172,27 +166,7 @@ foreach name $changed {
     }
   }
 }
-set nets [lsort -unique $nets]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-set channel [open $build_dir/reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts "route: [llength $nets] nets rerouted, $violations violations after detailed routing"
-
-# Fill and check
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+set violations [reroute_and_fill [lsort -unique $nets] $build_dir/reports/eco_drc.rpt]
 
 # Count the changed cells against the ECO's limit
 set eco_cells [cell_states]
@@ -240,3 +214,4 @@ if {$share > $eco_change_limit_pct} {
 }
 report_utilization eco
 save_stage 9_detail_route
+write_def $build_dir/9_detail_route.def

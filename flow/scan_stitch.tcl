@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 4_global_place
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 source $flow_dir/clock_trace.tcl
 
@@ -51,6 +52,55 @@ proc by_y {a b} {
   set by [[$b getBBox] yMin]
   return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : [string compare [$a getName] [$b getName]])}]
 }
+# Keep each chain on one clock gate for as long as it can
+# A scan input fed from a flop behind another clock gate meets hold by less,
+# since the two clock paths part at the gates, and on the 1.0 base every
+# scan input that the repair delayed was fed so (run t06). Each half strip is
+# cut into bands along the chain; within a band the flops of one gate follow
+# each other, starting with the gate on which the band before ended.
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+proc order_by_gate {flops} {
+  global scan_band_height dbu
+  set band_size [expr {round($scan_band_height * $dbu)}]
+  set ordered {}
+  set last ""
+  set band {}
+  set band_start ""
+  foreach inst [concat $flops [list ""]] {
+    if {$inst ne ""} {
+      set y [[$inst getBBox] yMin]
+      if {$band_start eq "" || abs($y - $band_start) < $band_size} {
+        if {$band_start eq ""} {
+          set band_start $y
+        }
+        lappend band $inst
+        continue
+      }
+    }
+    # Close the band: group its flops by gate, in the order the gates first appear
+    set groups [dict create]
+    foreach member $band {
+      dict lappend groups [clock_net_name $member] $member
+    }
+    if {[dict exists $groups $last]} {
+      lappend ordered {*}[dict get $groups $last]
+      dict unset groups $last
+    }
+    dict for {gate members} $groups {
+      lappend ordered {*}$members
+      set last $gate
+    }
+    if {$inst ne ""} {
+      set band [list $inst]
+      set band_start [[$inst getBBox] yMin]
+    }
+  }
+  return $ordered
+}
+
 set chains {}
 dict for {port flops} $domains {
   set count [dict get $shares $port]
@@ -62,8 +112,8 @@ dict for {port flops} $domains {
     set strip [lrange $sorted $start [expr {$start + $length - 1}]]
     incr start $length
     set half [expr {($length + 1) / 2}]
-    set up [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -decreasing -command by_y [lrange $strip $half end]]
+    set up [order_by_gate [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]]]
+    set down [order_by_gate [lsort -decreasing -command by_y [lrange $strip $half end]]]
     lappend chains [list $port [concat $up $down]]
   }
 }
@@ -159,6 +209,23 @@ foreach chain $chains {
   incr index
 }
 close $report
+
+# Count the hops that change clock gate, and the chains' length from flop to flop
+set hops 0
+set changes 0
+set length 0.0
+foreach chain $chains {
+  set flops [lindex $chain 1]
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    incr hops
+    if {[clock_net_name $a] ne [clock_net_name $b]} {
+      incr changes
+    }
+    set length [expr {$length + (abs([[$a getBBox] xMin] - [[$b getBBox] xMin]) \
+      + abs([[$a getBBox] yMin] - [[$b getBBox] yMin])) / double($dbu)}]
+  }
+}
+puts [format "scan stitch: %d of %d hops change clock gate, %.0f um from flop to flop" $changes $hops $length]
 
 save_stage 5_scan_stitch
 write_verilog $build_dir/5_scan_stitch.v

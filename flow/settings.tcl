@@ -55,6 +55,8 @@ set clock_max_layer M7
 set scan_chain_count 16
 set scan_flop_pattern {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$}
 set scan_exclude_pattern {u_rst_}
+# Height of the bands in which a chain keeps to one clock gate
+set scan_band_height 10.0
 
 # Placement
 set repair_mesh_budget_ps 515
@@ -77,6 +79,12 @@ set clock_delay_step 15
 # Repair hold 12 ps past zero. Extraction took up to 9 ps from an input port's
 # hold at FF after repair at the global routes, and sign-off times each corner alone.
 set hold_margin 12
+# Repair the scan inputs 5 ps past zero. The global-route estimate of their hold
+# slack was within 5 ps of extraction for 99% of them on the 1.0 base (run t04).
+set scan_hold_margin 5
+# Repair the routed block 3 ps past zero, on the parasitics that sign-off
+# extracts, for the wires that its own repair reroutes
+set route_hold_margin 3
 # Repair setup past zero, since extraction and the single-corner sign-off move slack by a few ps
 set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
