@@ -260,13 +260,6 @@ VIEW_FILES := $(foreach corner,ss tt ff,views/joliet_xp_$(corner).lib) views/jol
 
 views: $(addprefix $(FLOW)/,$(VIEW_FILES))
 
-# Hold report of a routed layout: hold cells by unit and slot, port registers'
-# clock arrival and hold slack, and the clk tree's levels
-%/reports/hold_ports.rpt: %/10_final.odb %/views/joliet_xp.spef flow/hold_report.tcl $(LATE_COMMON)
-	$(call run_stage,hold_report,,FLOW_BUILD=$*,$*)
-
-hold-report: $(FLOW)/reports/hold_ports.rpt $(ECO)/reports/hold_ports.rpt
-
 # Late ECO on the routed block: device port 1 to the north edge, mesh budgets at 515 ps
 # The stages run in their own folder and keep their logs there.
 ECO := $(BUILD)/eco
@@ -290,6 +283,13 @@ $(ECO)/joliet_xp_routed.png: $(ECO)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(ECO)/logs/routed_picture.log 2>&1
 
 eco: $(ECO)/final.gds $(ECO)/joliet_xp_routed.png $(addprefix $(ECO)/,$(VIEW_FILES))
+
+# Hold report of a routed layout: hold cells by unit and slot, port registers'
+# clock arrival and hold slack, and the clk tree's levels
+%/reports/hold_ports.rpt: %/10_final.odb %/views/joliet_xp.spef flow/hold_report.tcl $(LATE_COMMON)
+	$(call run_stage,hold_report,,FLOW_BUILD=$*,$*)
+
+hold-report: $(FLOW)/reports/hold_ports.rpt $(ECO)/reports/hold_ports.rpt
 
 # Sign-off of the ECO alone, then its own checks
 signoff-eco: eco

@@ -130,13 +130,14 @@ foreach inst [$block getInsts] {
 say ""
 say [format "hold cells: %d HB* cells, %.1f um2; %d with the repair's buffers named hold*, %.1f um2" \
   $hb_count $hb_area [llength $hold_insts] $hold_area]
-foreach {stage log} {"after the tree" clock_tree "after global routing" global_route "in the ECO" eco} {
+foreach {stage log} {"after the tree" clock_tree "after global routing" global_route "in the ECO" eco \
+    "on the routed block" route_hold} {
   set file $build_dir/logs/$log.log
   if {![file exists $file]} {
     continue
   }
   set channel [open $file]
-  set found [regexp -line -inline {^repair: (\d+) hold buffers} [read $channel]]
+  set found [regexp -line -inline {^repair: (\d+) (?:hold buffers|cells added or resized)} [read $channel]]
   close $channel
   if {[llength $found]} {
     say "hold cells: the repair added [lindex $found 1] $stage (logs/$log.log)"
@@ -179,12 +180,14 @@ proc clock_means {arrivals} {
   return $means
 }
 
-# Data inputs: clock, reset, scan and the configuration port are left out
+# Data inputs: clock, reset and scan ports are left out
+# The configuration port's registers are on axi_clk, so they have no arrival
+# against the clk mean in the tables.
 proc data_inputs {} {
   set ports {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {$name in {clk axi_clk rst_n axi_rst_n scan_en} || [regexp {^(scan_|cfg_)} $name]} {
+    if {$name in {clk axi_clk rst_n axi_rst_n scan_en} || [string match scan_* $name]} {
       continue
     }
     lappend ports $port
