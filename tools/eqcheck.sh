@@ -35,7 +35,7 @@ done
 # The checker refuses paths through links, so work in the real folder with inputs one level down.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/trace.vcd"
 mkdir -p "$work/in"
 
 # Write the reference, with DEPTH as the RTL sets it unless one is given
@@ -105,8 +105,16 @@ fi
   echo "verilog_design1_top: 'joliet_xp'"
   echo "verilog_design2_top: 'joliet_xp'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
-  echo "mode: replace"
+  # Mode replace lets any power-up of the netlist act as some power-up of the RTL
+  echo "mode: ${EQCHECK_MODE:-replace}"
+  if [ -n "${EQCHECK_RESET:-}" ]; then
+    echo "reset: {$EQCHECK_RESET}"
+    echo "reset_cycles: ${EQCHECK_RESET_CYCLES:-8}"
+  fi
   echo "golden_x: $golden_x"
+  if [ -n "${EQCHECK_CLOCK_GATES:-}" ]; then
+    echo "clock_gates: $EQCHECK_CLOCK_GATES"
+  fi
   echo "coarse_cells: true"
   echo "clock: ['clk', 'axi_clk']"
   # Two clocks, so pulses on clocks and resets are left to timing and the crossing check.
@@ -118,9 +126,12 @@ fi
     echo "$hints"
   fi
   echo "threads: 4"
-  echo "budget_wall_s: 3600"
+  echo "budget_wall_s: ${EQCHECK_WALL_S:-3600}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
+  if [ -n "${EQCHECK_TRACE:-}" ]; then
+    echo "trace_vcd: 'trace.vcd'"
+  fi
 } > "$work/job.yaml"
 
 # Run it; only exit 0 is a pass

@@ -61,3 +61,16 @@ equivalence-final: $(BUILD)/flow/final.v
 
 equivalence-eco: $(BUILD)/eco/final.v
 	$(EQCHECK_JOB) $< $(BUILD)/eqcheck/eco - scan
+
+# Sign-off mutants that the testbench leaves, each synthesized and proved against the frozen RTL.
+# The first case is one that the testbench catches, and has to be found not equivalent.
+MUTANT_OBSERVABLE ?= tests/cases/mutant_0_request_address_bit9.patch
+MUTANT_SURVIVORS ?= tests/cases/mutant_28_partner_up_reset.patch tests/cases/mutant_92_flush0_gate_enable.patch \
+	tests/cases/mutant_100_store0_changed.patch tests/cases/mutant_108_low_cycles_bit0.patch
+MUTANT_WALL_S ?= 540
+
+.PHONY: mutant-equivalence
+
+mutant-equivalence:
+	@SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) MESH_BUDGET_PS=$(SYNTH_MESH_BUDGET_PS) MUTANT_WALL_S=$(MUTANT_WALL_S) \
+		bash tools/mutant_equivalence.sh $(BUILD)/mutants $(MUTANT_OBSERVABLE) $(MUTANT_SURVIVORS)
