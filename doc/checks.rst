@@ -10,8 +10,9 @@ shifts end to end on the placed netlist, that no control output is unknown
 after reset, how many cells are SLVT, the utilization of the placed and
 routed block, the clock trees of each register group and of the macros, and
 routed timing at the mesh budget of the ECO, for the ECO its pin order and
-the share of cells it changed, and for the hand-off folders that each SDC
-reads back alone with the folder's netlist and parasitics. Their scripts are
+the share of cells it changed, for the hand-off folders that each SDC
+reads back alone with the folder's netlist and parasitics, and whether the
+mutants that survive the testbench can change an output. Their scripts are
 in ``scripts/`` and their testbenches and bad inputs in ``tests/cases/``.
 
 Each check prints its progress as it runs, ends with a line ``NAME: PASS`` or
@@ -66,6 +67,10 @@ input and passes only if the check fails there for the expected reason.
      - both layouts' views and the reports of both sign-offs
      - both hand-off folders are complete, and each SDC reads back with no
        warning and within 5 ps of sign-off's worst slacks
+   * - ``mutant-equivalence``
+     - ``rtl/``, ``constraints/func.sdc`` and ``tests/cases/mutant_*.patch``
+     - every mutant gets a verdict of the equivalence checker, and the mutant
+       that the testbench catches is found not equivalent
 
 Run them from the top of the repository, for example ``make scan-shift``.
 Their work folders are under ``build/checks/``. The simulator is called through
@@ -561,3 +566,132 @@ found to differ from sign-off. In the other a ``set_load`` names the port
 ``mesh_x_tx_valid``, which the block does not have, and the check passes only if
 the read-back reports it.
 
+
+
+Mutant equivalence
+==================
+
+The sign-off's mutation run leaves four mutants of the RTL that the testbench
+does not catch (29 of 30 are caught in all logic and 17 of 20 in control
+logic). ``make mutant-equivalence`` asks the equivalence checker whether any of
+them can change an output of the block. Each mutant is a patch in
+``tests/cases/`` named after its number in the sign-off's ``mutants.csv``, and
+the patch's first line says what it changes. A mutant belongs to one instance,
+so its patch gives that instance its own copy of the module with the single
+change (``link_control_dev0`` for ``u_link_dev0``, ``error_counter_flush0`` for
+``u_cfg.u_registers.u_flush0``, and ``dev_store_store0`` with
+``arrival_bitmap_store0`` for ``u_store0``). Every other instance keeps the
+frozen module.
+
+For each case the target copies ``rtl/`` and ``constraints/`` into
+``build/mutants/CASE/design/``, applies the patch there, synthesizes the copy
+with the project's synthesis script and proves that netlist against the
+reference written from the unchanged ``rtl/``. The check is sequential. Both
+designs start from ``rst_n`` and ``axi_rst_n`` held low for 8 ticks, and every
+input, the resets included, is free afterwards. Registers need not pair one to
+one, and clock gates are read as the enables of their flops, so that a gate
+held open is judged by what its registers load. The checker stops after 540 s
+(``MUTANT_WALL_S``). Exit code 0 is reported as proved equivalent, 1 as not
+equivalent with the checker's first difference, and 2 or a time-out as
+undecided.
+
+The first case is mutant 0, which the testbench catches (test
+``back_to_back``). The target passes only if that case is found not equivalent
+and every case could be patched, synthesized and checked. It prints one line
+for each case, the number of survivors proved equivalent, and a table that is
+also written to ``build/mutants/summary.tsv``. A pass of the target therefore
+says that the verdicts are honest, and not that the survivors are harmless.
+
+Note that the job does not tell the checker that ``axi_clk`` runs at half the
+rate of ``clk`` with aligned edges, and its witnesses tick both clocks at the
+same rate. A difference that it finds may therefore need a clock ratio that
+the block never sees.
+
+Results
+-------
+
+The target ran on the frozen RTL of d6e98a1 in 19 minutes. Each synthesis
+took 13 to 20 s, and the run time below is that of the equivalence job.
+
+.. list-table:: Sign-off mutants against the frozen RTL
+   :header-rows: 1
+   :widths: 10 36 40 14
+
+   * - Mutant
+     - Change
+     - Verdict of the equivalence checker
+     - Run time
+   * - 28 (all)
+     - ``u_link_dev0.partner_up`` loads ``dev0_up_in`` during the reset too
+     - not equivalent (exit 1), the designs differ at ``dev0_rel_data[0]`` in
+       frame 24, not confirmed in simulation
+     - 38 s
+   * - 92 (control)
+     - the clock-gate enable of ``u_cfg.u_registers.u_flush0`` is held high
+     - undecided (exit 2), no relation between the registers was found within
+       the budget
+     - 477 s
+   * - 100 (control)
+     - ``u_store0.u_bitmap.changed`` is held high
+     - undecided (exit 2), no relation between the registers was found within
+       the budget
+     - 462 s
+   * - 108 (control)
+     - bit 0 of the next ``u_link_dev0.low_cycles`` is held at 1, in and out
+       of reset
+     - not equivalent (exit 1), the designs differ at ``dev0_up_out`` in
+       frame 26, only with ``axi_clk`` as fast as ``clk``
+     - 42 s
+   * - 0 (caught)
+     - ``u_cfg.u_axi.request_address[9]`` is held at 1
+     - not equivalent (exit 1), the designs differ at ``cfg_rdata[0]`` in
+       frame 24
+     - 71 s
+
+The two differences were examined further by hand, outside the target. The
+job was run again with ``EQCHECK_TRACE=1``, and the checker's inputs for every
+frame were replayed in the simulator on the frozen RTL and on the mutated
+copy, with registers starting at 0 and the macro's model. The replay of
+mutant 0 shows ``cfg_rdata`` differ as the checker found (one frame earlier in
+the replay's count), which shows that the replay follows the checker's frames. Mutant 108 differs at
+``dev0_up_out`` in the same way. For mutant 28 no output differs in any of the
+25 frames, and the checker marks its witness as incomplete, so that difference
+is not confirmed. In its witness, ``dev0_up_in`` is high as the reset ends and
+flits are valid on most inputs.
+
+The witness of mutant 108 runs ``axi_clk`` at the rate of ``clk``, and the
+front end then sets ``CTRL.enable`` two cycles after the core reset ends,
+before ``low_cycles`` has counted to 3. A directed simulation with the
+block's clocks (``axi_clk`` at half the rate) and the fastest writes gave the
+same outputs for the RTL and the mutant. ``CTRL.enable`` was set 11 ``clk``
+cycles after the reset, and back-to-back writes that cleared and set it again
+held ``up_out`` low for 8 cycles on every port, where the mutant needs fewer
+than 4 to show.
+
+Weaknesses
+----------
+
+None of the four survivors is proved equivalent, so each stays a weakness of
+the verification. The testbench is locked, and the tests that each would need
+are listed here.
+
+* Mutant 28 can only matter in the first cycle after the unit reset of
+  ``u_link_dev0`` ends, where the RTL's ``partner_up`` is still 0 and the
+  mutant's follows ``dev0_up_in``, because every other reader of it is held in
+  reset until then. It would need a test that holds
+  ``dev0_up_in`` high through a core reset, delivers lines for device port 0
+  right after the reset, and compares every ``dev0_rel_`` output with the
+  model.
+* Mutant 92 also clocks the counter when nothing is counted, and the counter
+  then loads its own value. No port test can catch it if that holds. It would
+  need an assertion that the gated clock of ``u_flush0`` pulses only on reset,
+  clear or a step, or a proof that gets more time than 540 s.
+* Mutant 100 only makes the arbiter stage reload its winner every cycle, from
+  unchanged bits. It would need an assertion that the stage of
+  ``u_store0.u_arbiter`` loads only after a bitmap change, or a longer proof.
+* Mutant 108 shows at ``dev0_up_out`` only if ``CTRL.enable`` rises within
+  four cycles of the core reset or of its own fall, which the block's 2:1
+  clocks never allow. It would need an assertion that ``up_out`` of every
+  link stays low for four cycles after a reset and after each fall, counted
+  from ``low_cycles`` at 0, or a testbench run with ``axi_clk`` at the rate of
+  ``clk``.
