@@ -591,11 +591,49 @@ location after the first global placement. The ``axi_clk`` flops have chains of
 their own. The reset synchronizers are not scanned, and no chain ends on a
 synchronizer's first stage.
 
+Each chain runs north up the west half of a vertical strip and back down its
+east half. Along the way it is cut into bands 10 µm long, and within a band
+the flops behind one clock gate follow each other, starting with the gate on
+which the band before ended. A scan input fed from a flop behind another gate
+meets hold by less, because the two clock paths part at the gates and take
+the 5% derates from there. The bits of one flit input sit side by side in
+five slots with five gates, so a chain stitched by location alone changed gate
+at 6,653 of its 9,998 hops, and the bands bring that to 1,505 for about 13 mm
+more scan wire (run t07).
+
 After stitching, chain 1 holds the 78 ``axi_clk`` flops, and the other 15
 chains hold the ``clk`` flops, 662 or 663 each (9,936 in all). The four
 synchronizer flops are the only flops outside the chains (run r03). The chains are
 numbered from west to east after placement, so the number of the ``axi_clk``
 chain can move with the layout.
+
+Hold is repaired with the ``HB1xp67`` to ``HB4xp67`` delay cells, after the
+clock tree, after global routing and once more on the routed block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Repair
+     - Margin
+     - Reason
+   * - every path but the scan inputs, after the tree and after global routing
+     - 12 ps
+     - the estimates read an input port's hold at FF up to 12 ps better than
+       extraction (run t04), and one such path missed hold by 0.4 ps before
+       the margin was raised (*Joliet-XP own checks*, timing-515)
+   * - scan inputs, after the tree and after global routing
+     - 5 ps
+     - a scan input is fed from its neighbour over a few microns, and the
+       estimate was within 5 ps of extraction for 99% of them (run t04)
+   * - every path on the routed block
+     - 3 ps
+     - the parasitics are those that sign-off extracts, and only the nets
+       that this repair changes are routed again
+
+Only the ends that miss the margin are repaired. The routed repair reads the
+parasitics from the same extractor as sign-off, because the layout tool's own
+extraction reads hold at FF about 2 ps better.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
@@ -1079,14 +1117,15 @@ The script works in these steps:
    buffer of an input) next to its new pin, and legalize these cells with
    every other cell locked. The long wire then runs inside the block, where
    repair can buffer it.
-#. Repair slew and capacitance, then setup at 515 ps with the base's 10 ps
-   margin on the failing paths alone (no pin swaps, no cloning), then hold to
-   the base's 12 ps margin at the ends that miss it alone. Legalize what
+#. Route the moved nets globally, so that their hold is timed on their new
+   wires. Then repair slew and capacitance, setup at 515 ps with the base's
+   10 ps margin on the failing paths alone (no pin swaps, no cloning), and
+   hold with the base's margins at the ends that miss them. Legalize what
    changed, with every other cell locked.
 #. Destroy the wires of every net that has a moved pin or a changed cell,
    route them again (incremental global routing, then detailed routing), fill,
-   and save the routed database. The final stage, the GDS and the views
-   follow as for the base.
+   and save the routed database. The routed hold repair, the final stage, the
+   GDS and the views follow as for the base.
 
 The sign-off of the ECO is ``signoff/joliet_xp_eco.toml``. It includes
 ``signoff/joliet_xp_eco.limits.toml``, whose mesh budgets of 515 ps bind ahead
