@@ -82,9 +82,10 @@ set hold_margin 12
 # Repair the scan inputs 5 ps past zero. The global-route estimate of their hold
 # slack was within 5 ps of extraction for 99% of them on the 1.0 base (run t04).
 set scan_hold_margin 5
-# Repair the routed block 3 ps past zero, on the parasitics that sign-off
-# extracts, for the wires that its own repair reroutes
-set route_hold_margin 3
+# Repair the routed block 6 ps past zero, on the parasitics that sign-off
+# extracts. Flat timing at a top has read hold inside a block 4 to 6 ps worse
+# than the block alone, and on the 1.1 base only 35 ends lay under 6 ps at FF.
+set route_hold_margin 6
 # Repair setup past zero, since extraction and the single-corner sign-off move slack by a few ps
 set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
