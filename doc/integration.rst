@@ -10,8 +10,30 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.0 runs are f14 (base) and f15 (ECO), made by ``make signoff`` on the
-release commit ``faff017``.
+release 1.1 runs are f24 (base) and f25 (ECO), made by ``make signoff`` on the
+release commit ``de1da9e``. Release 1.0 was signed off in runs f14 and f15 on
+commit ``faff017``, and ``make signoff`` on that commit rebuilds it.
+
+
+Changes since release 1.0
+=========================
+
+Release 1.1 has the RTL, the ports, the outline, the pin places and the
+constraints of release 1.0. Only the layout changed, to take out most of its
+hold cells:
+
+* The scan chains keep to one clock gate for as long as they can, so a chain
+  holds the same flops in a new order. Each chain has the same length, scan
+  ports and clock as before. Take the order from the new ``joliet_xp_scan.txt``
+  if your test patterns depend on it.
+* Hold is repaired with the margins of *Joliet-XP specification*, section
+  "Clocks, modes, scan and clock gating", and once more on the routed block.
+  The base has 1,923 hold delay cells, down from 8,043.
+* The ``clk`` tree came out one buffer level deeper above the clock gates, and
+  its insertion delay at SS is 289.1 ps, 16.9 ps more than in release 1.0 (see
+  "Clocks"). Balance the top against the new figures.
+* The timing models, abstract, netlist, DEF and SPEF are new. Replace all of
+  them together.
 
 
 Hand-off folders
@@ -98,8 +120,8 @@ sits and in the mesh budgets they are signed off at.
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
    * - Sign-off
-     - f14
-     - f15
+     - f24
+     - f25
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -144,9 +166,9 @@ block's constraints declare both at their pins with no latency and no skew
 between them, and time the paths between them as ordinary paths, with 28 ps of
 setup and 8 ps of hold uncertainty. Deliver the two rising edges to the pins of
 each stop within the margins below. They are the worst slacks of the paths
-between the two clocks in mode ``func``, as the hand-off read-backs of runs f14 and f15
-timed them, the smaller of the two revisions at each corner. Setup on these
-paths has over 170 ps to spare, so hold binds.
+between the two clocks in mode ``func``, as the hand-off read-backs of runs f24
+and f25 timed them, the smaller of the two revisions at each corner. Setup on
+these paths has over 160 ps to spare, so hold binds.
 
 .. list-table::
    :header-rows: 1
@@ -156,14 +178,14 @@ paths has over 170 ps to spare, so hold binds.
      - ``axi_clk`` may arrive later than ``clk`` by
      - ``axi_clk`` may arrive earlier than ``clk`` by
    * - SS
-     - 12.6 ps
-     - 129.5 ps
+     - 19.5 ps
+     - 113.3 ps
    * - TT
-     - 13.5 ps
-     - 69.5 ps
+     - 16.4 ps
+     - 60.8 ps
    * - FF
-     - 12.3 ps
-     - 34.1 ps
+     - 15.5 ps
+     - 29.3 ps
 
 These margins come on top of the 8 ps of hold uncertainty that the block
 already allows. Keep the skew between the pins within 8 ps and the margins stay
@@ -171,7 +193,7 @@ unused.
 
 Each pin drives one clock tree. The top balances the 64 stops against the mean
 arrival at each tree's registers, measured from the pin (clock report of run
-f14, *Joliet-XP own checks*, section "Clock report").
+f24, *Joliet-XP own checks*, section "Clock report").
 
 .. list-table:: Insertion delay, pin to registers
    :header-rows: 1
@@ -182,26 +204,66 @@ f14, *Joliet-XP own checks*, section "Clock report").
      - ``axi_clk``, mean (least to most)
      - SRAM clocks, mean
    * - SS
-     - 272.2 ps (261.3 to 283.8)
-     - 275.5 ps (274.0 to 276.6)
-     - 211.0 ps
+     - 289.1 ps (280.0 to 297.2)
+     - 293.7 ps (292.2 to 295.0)
+     - 219.7 ps
    * - TT
-     - 205.1 ps (199.0 to 213.0)
-     - 198.4 ps (196.4 to 201.0)
-     - 166.0 ps
+     - 218.3 ps (210.2 to 226.3)
+     - 211.5 ps (209.6 to 214.2)
+     - 173.6 ps
    * - FF
-     - 167.9 ps (162.2 to 176.7)
-     - 154.3 ps (152.2 to 157.1)
-     - 141.9 ps
+     - 178.6 ps (169.9 to 188.5)
+     - 164.3 ps (162.3 to 167.3)
+     - 148.8 ps
 
 The SRAM clocks run through clock gates on a branch of their own and arrive
-41.0 to 89.7 ps ahead of the registers' mean at SS (6.7 to 54.0 ps at FF),
+46.8 to 100.2 ps ahead of the registers' mean at SS (7.9 to 59.9 ps at FF),
 which meets the macros' hold. They are not sinks of the tree that the top
 balances. The ECO leaves the trees as they are.
 
-The pins load the top's clock net with 7.36 fF (``clk``) and 5.87 fF
-(``axi_clk``) at SS, 7.72 and 5.90 fF at TT, and 8.28 and 5.95 fF at FF
-(the base's timing models of run f14).
+The ``clk`` tree's insertion delay at SS is about 31% of the period, and every
+stop adds it to the top's own tree. The hold report (``make hold-report`` on
+the build of run f24) splits it as below, with the means at the 96 gates and
+at the 9,938 registers:
+
+.. list-table:: Where the ``clk`` insertion delay goes, mean at SS
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.0 (f14)
+     - Release 1.1 (f24)
+     - Cells
+   * - pin to the clock gates' inputs
+     - 183.2 ps
+     - 200.8 ps
+     - the pin's own wire and 3 buffer levels (1.0) or 4 (1.1) for most
+       registers
+   * - through the gate
+     - 33.9 ps
+     - 34.4 ps
+     - one ``ICGx1``
+   * - gate output to the registers
+     - 54.9 ps
+     - 53.8 ps
+     - 2 buffer levels for most registers
+   * - total, pin to registers
+     - 272.0 ps
+     - 289.0 ps
+     -
+
+All but 484 registers are behind a clock gate. The hold work of release 1.1
+did not aim at the tree, but the new chain order moved cells a little in
+placement, and the tree builder then put one more buffer level above the gates
+for most registers, which added about 17 ps. A shorter tree looks within
+reach, and it is left for a later release: the tree above the gates balances
+with buffers that drive a single buffer (for example ``clkbuf_3_0__f_clk``,
+fan-out 1, ahead of the leaf of ``u_in_w``'s slot 0), and each gate drives a
+buffer of its own before its leaves.
+
+The pins load the top's clock net with 7.50 fF (``clk``) and 5.76 fF
+(``axi_clk``) at SS, 7.86 and 5.79 fF at TT, and 8.42 and 5.83 fF at FF
+(the base's timing models of run f24).
 
 
 Port timing
@@ -286,11 +348,12 @@ block. Connect the top's bumps or its M9 grid to them. M8 and M9 carry no
 signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
-draws 112.5 mW at TT, 89.0 mW of it in the 18 SRAMs (run f14). Its own static
-drop, fed from its pins, is 1.28% of the supply on VDD (8.9 mV) and 1.27% on
-VSS, at the port buffers of the east edge (run f14). The 3%
-limit covers the whole path from the bump, and the block's drop and the top's
-drop add, so the top's grid has the remaining 1.7% to the block's pins.
+draws 112.3 mW at TT, 89.0 mW of it in the 18 SRAMs (run f24), and the ECO
+revision 112.4 mW (run f25). Its own static drop, fed from its pins, is 1.25%
+of the supply on VDD (8.7 mV) and on VSS (8.8 mV), at the port cells of the
+east edge (run f24). The 3% limit covers the whole path from the bump, and the
+block's drop and the top's drop add, so the top's grid has the remaining 1.7%
+to the block's pins.
 
 The SRAM figures rest on a timing and power view of the macro that is typical
 only, with a 3 mW allowance per macro from the limits, so they are estimates.
@@ -310,9 +373,11 @@ north edge and stage 2 near the south edge.
 Open items
 ==========
 
-* About 8,400 of the base's 40,835 routed cells are hold buffers, most of them
-  on the mesh inputs. They follow from the 0 ps minimum input delay and cost
-  area and power, not function.
-* Four mutants of the RTL survive the testbench. They are argued not to change
-  any output, by reasoning and not by proof (*Joliet-XP runs*, run f06).
+* Four mutants of the RTL survive the testbench, and the equivalence checker
+  proved none of them unobservable (*Joliet-XP own checks*, section "Mutant
+  equivalence"). Two of them touch the reset of device link 0's state and show
+  only with ``axi_clk`` as fast as ``clk`` or not at all in simulation, and the
+  other two only make gated registers load their own value.
+* The ``clk`` tree's insertion delay is 289 ps at SS, and a shorter tree is
+  left for a later release (see "Clocks").
 * The SRAM power and timing rest on a typical-only view.

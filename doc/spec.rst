@@ -627,9 +627,10 @@ clock tree, after global routing and once more on the routed block:
      - a scan input is fed from its neighbour over a few microns, and the
        estimate was within 5 ps of extraction for 99% of them (run t04)
    * - every path on the routed block
-     - 3 ps
-     - the parasitics are those that sign-off extracts, and only the nets
-       that this repair changes are routed again
+     - 6 ps
+     - the parasitics are those that sign-off extracts, and flat timing at a
+       top has read hold inside a block 4 to 6 ps worse than the block alone
+       (run t10)
 
 Only the ends that miss the margin are repaired. The routed repair reads the
 parasitics from the same extractor as sign-off, because the layout tool's own
