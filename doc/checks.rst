@@ -649,7 +649,7 @@ took 13 to 20 s, and the run time below is that of the equivalence job.
      - 71 s
 
 The two differences were examined further by hand, outside the target. The
-job was run again with ``EQCHECK_TRACE=1``, and the checker's inputs for every
+job was run again with its waveform switch (``tools/README.rst``), and the checker's inputs for every
 frame were replayed in the simulator on the frozen RTL and on the mutated
 copy, with registers starting at 0 and the macro's model. The replay of
 mutant 0 shows ``cfg_rdata`` differ as the checker found (one frame earlier in
