@@ -1,5 +1,8 @@
-# Clock tree options of the layout tool
+# Wire estimates of the layout tool for the clock tree
 
-# Bound slew and skew with the tool's own options, which OpenROAD's command lacks.
-# Without the skew bound the tree spends skew on timing and the port registers spread.
-set clock_tree_tool_args [list -max_slew $clock_max_slew -max_skew $clock_max_skew]
+# Estimates follow the kit's extraction rules, as the extraction of the routed
+# block does, rather than the layer values of the platform's setRC.tcl. Without
+# them, estimates on the global routes put the clk mean 16 ps later than the
+# extraction of the routed block (run t14), and unevenly, so that a tree
+# balanced on them spread to 44 ps once routed.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
