@@ -42,7 +42,7 @@ endef
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
-	eco signoff-eco eco-checks handoff handoff-wrong hold-report
+	eco signoff-eco eco-checks handoff handoff-wrong hold-report clock-stages
 
 synth: $(NETLIST)
 
@@ -290,6 +290,15 @@ eco: $(ECO)/final.gds $(ECO)/joliet_xp_routed.png $(addprefix $(ECO)/,$(VIEW_FIL
 	$(call run_stage,hold_report,,FLOW_BUILD=$*,$*)
 
 hold-report: $(FLOW)/reports/hold_ports.rpt $(ECO)/reports/hold_ports.rpt
+
+# Clock report of the routed base, and of its tree on placement parasitics
+$(FLOW)/reports/clock_stages_10_final.rpt: $(FLOW)/10_final.odb $(FLOW)/views/joliet_xp.spef flow/clock_stages.tcl $(LATE_COMMON)
+	$(call run_stage,clock_stages)
+
+$(FLOW)/reports/clock_stages_7_cts.rpt: $(FLOW)/7_cts.odb flow/clock_stages.tcl $(LATE_COMMON)
+	$(call run_stage,clock_stages,_7_cts,CLOCK_STAGE=7_cts)
+
+clock-stages: $(FLOW)/reports/clock_stages_10_final.rpt $(FLOW)/reports/clock_stages_7_cts.rpt
 
 # Sign-off of the ECO alone, then its own checks
 signoff-eco: eco
