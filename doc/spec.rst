@@ -628,9 +628,11 @@ clock tree, after global routing and once more on the routed block:
        estimate was within 5 ps of extraction for 99% of them (run t04)
    * - every path on the routed block
      - 6 ps
-     - the parasitics are those that sign-off extracts, and flat timing at a
-       top has read hold inside a block 4 to 6 ps worse than the block alone
-       (run t10)
+     - the parasitics are those that sign-off extracts, and the repair read
+       hold at FF within 0.1 ps of sign-off on the 1.1 base (6.1 against
+       6.08 ps, run f24), so the margin is a reserve for the die; at 3 ps the
+       1.1 candidate kept 2.8 ps in sign-off (run f18), under 1.0's 4.8 ps,
+       and 6 ps cost 45 cells (run t10)
 
 Only the ends that miss the margin are repaired. The routed repair reads the
 parasitics from the same extractor as sign-off, because the layout tool's own

@@ -1,15 +1,4 @@
-# Hold report of a routed layout: where the hold cells are and why
-#
-# Reads the final database of FLOW_BUILD with its extracted parasitics and
-# writes reports/hold_ports.rpt, and reports/hold_ports.tsv with one line
-# for each register on an input port path:
-# - the hold cells of the routed netlist (HB* masters, and the repair's
-#   buffers named hold*), by the unit and slot of the registers they feed;
-# - each port register's clock arrival against the mean, its hold slack and
-#   the delay of its input path from the pin, at SS and FF;
-# - where the clk tree's insertion delay goes: levels, clock gates, buffers;
-# - the same hold slack and input delay with the hold cells taken out again,
-#   on placement parasitics, as the repair after the tree saw them.
+# Hold report: where the hold cells of a routed layout are, and why
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/corners.tcl
@@ -44,8 +33,7 @@ proc register_group {name} {
   return [list $unit "other" ""]
 }
 
-# ---------------------------------------------------------------------------
-# Hold cells of the routed netlist
+# Hold cells of the routed netlist, by master and by the unit they feed
 
 proc is_hold_cell {inst} {
   set master [[$inst getMaster] getName]
@@ -157,7 +145,6 @@ foreach unit [lsort [dict keys $cells_by_group]] {
   say [string trimright $line ","]
 }
 
-# ---------------------------------------------------------------------------
 # Port registers: clock arrival, hold slack and input delay
 
 # Each clk register's arrival, midway between early and late, at each corner,
@@ -296,11 +283,9 @@ set routed [port_paths routed]
 summarize "routed, with the hold cells" $routed $arrivals
 write_table $table routed $routed $arrivals w
 
-# ---------------------------------------------------------------------------
 # Where the clk tree's insertion delay goes
-# Each register's clock path from the pin is walked back through the netlist:
-# the buffers before its clock gate, the gate, and the buffers after it. The
-# mean arrival at SS is given at the gates' inputs and outputs.
+# Each register's clock path is walked back to the pin; flow/clock_stages.tcl
+# gives each stage.
 
 proc escaped {name} {
   return [string map {[ \[ ] \]} $name]
@@ -385,7 +370,6 @@ foreach line [split $text "\n"] {
   say $line
 }
 
-# ---------------------------------------------------------------------------
 # The same registers with the hold cells taken out, on placement parasitics
 
 # The input buffers that the repair sized to delay cells stay: the pins need

@@ -83,8 +83,10 @@ set hold_margin 12
 # slack was within 5 ps of extraction for 99% of them on the 1.0 base (run t04).
 set scan_hold_margin 5
 # Repair the routed block 6 ps past zero, on the parasitics that sign-off
-# extracts. Flat timing at a top has read hold inside a block 4 to 6 ps worse
-# than the block alone, and on the 1.1 base only 35 ends lay under 6 ps at FF.
+# extracts. The repair reads hold as sign-off does (at FF 6.1 ps in the flow,
+# 6.08 ps in sign-off f24 on the 1.1 base), so the margin is a reserve that the
+# block hands to the die: repaired to 3 ps, the 1.1 candidate kept 2.8 ps at FF
+# in sign-off (f18), under 1.0's 4.8 ps, and 6 ps cost 45 cells (run t10).
 set route_hold_margin 6
 # Repair setup past zero, since extraction and the single-corner sign-off move slack by a few ps
 set setup_margin 10
