@@ -30,60 +30,235 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: the clock gates of [llength $macros] macros taken off the tree"
 
-# Build both trees in one call
-estimate_parasitics -placement
-source $::env(FLOW_TOOL_HOOKS)/clock_tree.tcl
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -apply_ndr half {*}$clock_tree_tool_args
+# Tree building blocks
 
-# Add a clock buffer at a place and return its output net
-# The net's name differs from the buffer's, because parasitics files cannot
-# tell a net from an instance of the same name.
-proc add_clock_buffer {name master x y input} {
+# Add a clock buffer at a place, driven by a net if one is given, and return
+# its output net. The net's name differs from the buffer's, because parasitics
+# files cannot tell a net from an instance of the same name.
+proc add_clock_buffer {name master x y {input ""}} {
   global dbu
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
+  lappend ::clock_cells $name
+  lappend ::clock_nets [$output getName]
   return $output
 }
 
-# Find the tree's first buffer behind a clock port
-proc root_buffer {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "clock tree: no buffer behind $port"
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Start the macro branch at the clock port
-# A root of its own on the port net, beside the tree's first buffer, keeps
-# the branch off the register tree, so that the macros are clocked before
-# the flops.
-set first_box [[root_buffer clk] getBBox]
-set macro_root [add_clock_buffer macro_clock_root $macro_store_buffer \
-  [expr {double([$first_box xMin]) / $dbu}] [expr {double([$first_box yMin]) / $dbu - 1.0}] \
-  [[$block findBTerm clk] getNet]]
+# Split {x y item} points into k groups of sizes that differ by one at most,
+# halving each time across the longer side of the group; or, given the index
+# of a weight in each point, into groups of about equal weight
+proc split_groups {points k {weight ""}} {
+  if {$k <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set low [expr {$k / 2}]
+  if {$weight eq ""} {
+    set count [expr {int(round(double([llength $sorted]) * $low / $k))}]
+  } else {
+    set total [tcl::mathop::+ {*}[lmap point $sorted {lindex $point $weight}]]
+    set sum 0.0
+    set count 0
+    foreach point $sorted {
+      set next [expr {$sum + [lindex $point $weight]}]
+      if {$count >= $low && abs($next - $total * $low / $k) > abs($sum - $total * $low / $k)} {
+        break
+      }
+      set sum $next
+      incr count
+    }
+    set count [expr {min($count, [llength $sorted] - ($k - $low))}]
+  }
+  return [concat [split_groups [lrange $sorted 0 [expr {$count - 1}]] $low $weight] \
+    [split_groups [lrange $sorted $count end] [expr {$k - $low}] $weight]]
+}
 
-# Hang the macros' clock gates on their root
-# Each macro clock pin has its gate next to it, and one buffer amid each
-# store drives the gates of its nine macros. The pins load 25 fF each, so the
-# wires to them are kept short and carry one pin each.
+proc centroid {points} {
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+  return [list $x $y]
+}
+
+# Hang input pins, given as {x y iterm} points, on buffers of their own
+# Each group of at most `size` pins gets a buffer at its centre; the buffers'
+# inputs stay open. Returns the buffers as {x y iterm} points of their inputs.
+proc hang_on_buffers {prefix master size points} {
+  set buffers {}
+  set count [expr {int(ceil(double([llength $points]) / $size))}]
+  set index 0
+  foreach group [split_groups $points $count] {
+    lassign [centroid $group] x y
+    set name ${prefix}_$index
+    set net [add_clock_buffer $name $master $x $y]
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend buffers [list $x $y [[[ord::get_db_block] findInst $name] findITerm A]]
+    incr index
+  }
+  return $buffers
+}
+
+# Pick a gate's size from the number of leaf buffers it drives
+proc gate_master {leaves} {
+  foreach {most master} $::clock_gate_sizes {
+    if {$leaves <= $most} {
+      return $master
+    }
+  }
+  return [lindex $::clock_gate_sizes end]
+}
+
+# Build one clock's register tree from its port
+# Leaves: each clock gate's registers, and the registers with no gate, are
+# split into groups of clock_leaf_size with a leaf buffer at each centre.
+# Gates: each gate is sized by its leaves and moved to their centre; the
+# leaves of the ungated registers get a level buffer of their own in its
+# place, so that every register sees the same number of stages.
+# Branches: the gates and level buffers are split into groups of
+# clock_branch_size with a branch buffer at each centre.
+# Roots: the branches are split by place among the root buffers, which stand
+# in a row at the pin, since the port's own driver is weak.
+proc build_register_tree {clock roots} {
+  global clock_leaf_size clock_leaf_buffer clock_level_buffer clock_branch_size clock_branch_buffer \
+    clock_root_buffer dbu block macro_master
+  set port_net [[$block findBTerm $clock] getNet]
+  set gate_level {}
+  set ungated {}
+  set groups [dict create]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gate_level $inst
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend ungated [list {*}[inst_centre $inst] $iterm]
+    } else {
+      error "clock tree: $clock reaches [$inst getName] ($master), neither gate nor register"
+    }
+  }
+
+  # Leaves under the gates
+  set gate_points {}
+  set gate_index 0
+  foreach gate $gate_level {
+    set net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {![[[$iterm getInst] getMaster] isSequential] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          error "clock tree: [$gate getName] drives [[$iterm getInst] getName], not a register"
+        }
+        lappend points [list {*}[inst_centre [$iterm getInst]] $iterm]
+      }
+    }
+    set size $clock_leaf_size
+    if {[llength $points] > $clock_leaf_size * $::clock_gate_leaves} {
+      set size [expr {int(ceil(double([llength $points]) / $::clock_gate_leaves))}]
+    }
+    set count [expr {int(ceil(double([llength $points]) / $size))}]
+    set master [expr {$size > $clock_leaf_size ? $::clock_large_leaf_buffer : \
+      ($count > 8 ? $::clock_light_leaf_buffer : $clock_leaf_buffer)}]
+    set leaves [hang_on_buffers ${clock}_leaf_$gate_index $master $size $points]
+    foreach leaf $leaves {
+      [lindex $leaf 2] connect $net
+    }
+    lassign [centroid $leaves] x y
+    $gate swapMaster [[ord::get_db] findMaster [gate_master [llength $leaves]]]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    $net setSigType CLOCK
+    lappend ::clock_cells [$gate getName]
+    lappend ::clock_nets [$net getName]
+    dict set groups [$gate getName] [lmap point $points {[[lindex $point 2] getInst] getName}]
+    lappend gate_points [list $x $y [$gate findITerm CLK]]
+    incr gate_index
+  }
+
+  # Leaves and level buffers of the ungated registers
+  if {[llength $ungated]} {
+    set leaves [hang_on_buffers ${clock}_leaf_ungated $clock_leaf_buffer $clock_leaf_size $ungated]
+    set levels [hang_on_buffers ${clock}_level $clock_level_buffer $::clock_level_size $leaves]
+    foreach level $levels {
+      lappend gate_points $level
+    }
+  }
+
+  # Branches over the gates, and roots at the pin
+  foreach point $gate_points {
+    [lindex $point 2] disconnect
+  }
+  set branches [hang_on_buffers ${clock}_branch $clock_branch_buffer $clock_branch_size $gate_points]
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set root_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set index 0
+  # Each root takes a compact group of branches. A far branch weighs more,
+  # since all of its root's load hangs at the end of the long wire from the
+  # pin: the weight is the distance from the pin plus clock_root_reach.
+  set weighted [lmap point $branches {
+    list {*}$point [expr {abs([lindex $point 0] - $pin_x) + [lindex $point 1] - $root_y + $::clock_root_reach}]
+  }]
+  set ring_groups [split_groups $weighted $roots 3]
+  foreach group $ring_groups {
+    set x [expr {$pin_x + ($index - ($roots - 1) / 2.0) * $::clock_root_pitch}]
+    set net [add_clock_buffer ${clock}_root_$index $clock_root_buffer $x $root_y $port_net]
+    foreach point $group {
+      [lindex $point 2] connect $net
+    }
+    incr index
+  }
+  puts [format "clock tree: %s: %d registers, %d gates, %d leaves, %d level buffers, %d branches, %d roots" \
+    $clock [expr {[llength $ungated] + [tcl::mathop::+ 0 {*}[lmap {gate names} $groups {llength $names}]]}] \
+    [llength $gate_level] [llength [lsearch -all -glob $::clock_cells ${clock}_leaf_*]] \
+    [llength [lsearch -all -glob $::clock_cells ${clock}_level_*]] [llength $branches] $roots]
+}
+
+set clock_cells {}
+set clock_nets {}
+estimate_parasitics -placement
+build_register_tree clk $clock_root_count
+build_register_tree axi_clk 1
+
+# Start the macros' branches at the clock port
+# Each store has a root of its own at the pin, beside the register tree's
+# roots, so that the macros are clocked before the flops.
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 proc pin_centre {iterm} {
   global dbu
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set store_index 0
 foreach store {store0 store1} {
   set members {}
   foreach inst $macros {
@@ -91,81 +266,299 @@ foreach store {store0 store1} {
       lappend members $inst
     }
   }
+  set offset [expr {($clock_root_count + 1) / 2.0 + $store_index}]
+  set side [expr {$store eq "store0" ? 1 : -1}]
+  set root_net [add_clock_buffer macro_clock_root_$store $macro_store_buffer \
+    [expr {$pin_x + $side * $offset * $clock_root_pitch}] $root_y [[$block findBTerm clk] getNet]]
 
-  # Find a place above each macro, or below it in the top row
-  set places {}
+  # Put each pin's gate above its macro, or below it in the top row, sized to
+  # drive the pin within the slew limit; one row buffer drives the gates of
+  # each row of macros. The pins load 25 fF each, so the wires to them are
+  # kept short and carry one pin each.
+  set rows [dict create]
   foreach inst $members {
     set box [$inst getBBox]
-    lassign [pin_centre [$inst findITerm rclk]] pin_x pin_y
+    lassign [pin_centre [$inst findITerm rclk]] pin_x_macro pin_y
     set y [expr {double([$box yMax]) / $dbu + $macro_halo_y + $row_height}]
     if {$y + $row_height > $core_top} {
       set y [expr {double([$box yMin]) / $dbu - $macro_halo_y - 2 * $row_height}]
     }
-    lappend places $inst $pin_x $y
+    dict lappend rows [$box yMin] [list $pin_x_macro $y $inst]
   }
-  set xs [lmap {inst x y} $places {set x}]
-  set ys [lmap {inst x y} $places {set y}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-  set store_net [add_clock_buffer macro_clock_$store $macro_store_buffer $x $y $macro_root]
+  set row_index 0
+  foreach row_key [lsort -integer [dict keys $rows]] {
+    set places [dict get $rows $row_key]
+    lassign [centroid $places] x y
+    set row_net [add_clock_buffer macro_clock_${store}_row$row_index $macro_store_buffer $x $y $root_net]
+    foreach place $places {
+      lassign $place x y inst
+      foreach pin {rclk wclk} {
+        set gate [dict get $macro_gates [$inst getName] $pin]
+        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        [$gate findITerm CLK] connect $row_net
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        lappend clock_cells [$gate getName]
+        lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+      }
+    }
+    incr row_index
+  }
+  incr store_index
+}
+puts "clock tree: [llength $macros] macros on [expr {2 * 3}] row buffers under two roots"
 
-  # Put each pin's gate above its macro, sized to drive the pin within the slew limit
-  foreach {inst x y} $places {
-    foreach pin {rclk wclk} {
-      set gate [dict get $macro_gates [$inst getName] $pin]
-      $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
-      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      [$gate findITerm CLK] connect $store_net
-      [[$gate findITerm GCLK] getNet] setSigType CLOCK
-      set_dont_touch [get_cells [$gate getName]]
+# Wire rule: the nets above the leaves get double spacing on M4 to M7, which
+# they mostly run on. A double-width rule on the trunks from the pin was tried
+# (run t11), and the router tapered every one of its segments to the default
+# width.
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
+foreach net $clock_nets {
+  if {![string match *_leaf_* $net]} {
+    assign_ndr -ndr clock_spaced -net $net
+  }
+}
+foreach clock {clk axi_clk} {
+  [[$block findBTerm $clock] getNet] setSigType CLOCK
+}
+
+# Registers below a clock cell, through buffers and gates, by plain name
+proc registers_below {inst} {
+  set found {}
+  set pending [list [[output_pin $inst] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        lappend pending [[output_pin $load] getNet]
+      } else {
+        lappend found [string map {"\\" ""} [$load getName]]
+      }
     }
   }
+  return $found
+}
+
+proc output_pin {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock tree: [$inst getName] has no clock output"
+}
+
+# Mean arrival at SS of each group's registers, in ps
+proc group_means {clock groups} {
+  set arrivals [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks $clock] ss] {
+    dict set arrivals [string map {"\\" ""} [get_full_name [$pin instance]]] $time
+  }
+  set means [dict create]
+  dict for {name registers} $groups {
+    set times [lmap register $registers {dict get $arrivals $register}]
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# Balance one level of a register tree by sizing its cells
+# The registers of each gate or level buffer form a group. A cell of the
+# level may be slowed until the latest group below it reaches the target:
+# round by round, a cell whose latest group is earlier than the target by
+# more than the tolerance steps one size slower on its ladder (settings.tcl),
+# and one whose latest group went past the target steps back. Each cell keeps
+# the size that came nearest under the target.
+proc balance_cells {clock label ladders below groups target} {
+  global block clock_balance_tolerance clock_balance_rounds
+  set steps [dict map {name ladder} $ladders {
+    lsearch -exact $ladder [[[$block findInst $name] getMaster] getName]
+  }]
+  set best [dict create]
+  for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set means [group_means $clock $groups]
+    set moved 0
+    dict for {name ladder} $ladders {
+      set latest [tcl::mathfunc::max {*}[lmap group [dict get $below $name] {dict get $means $group}]]
+      set error [expr {$latest - $target}]
+      set step [dict get $steps $name]
+      set score [expr {$error > 0.5 ? 1000 + $error : -$error}]
+      if {![dict exists $best $name] || $score < [lindex [dict get $best $name] 0]} {
+        dict set best $name [list $score $step]
+      }
+      if {$error < -$clock_balance_tolerance && $step > 0} {
+        incr step -1
+      } elseif {$error > 0.5 && $step < [llength $ladder] - 1} {
+        incr step
+      } else {
+        continue
+      }
+      dict set steps $name $step
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+      incr moved
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  dict for {name choice} $best {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex [dict get $ladders $name] [lindex $choice 1]]]
+  }
+  estimate_parasitics -global_routing
+  set means [group_means $clock $groups]
+  set values [dict values $means]
+  puts [format "clock tree: %s %s balanced in %d rounds: groups from %.1f to %.1f ps at SS, mean %.1f, target %.1f" \
+    $clock $label $round [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $target]
+  set ranked [lsort -real -index 1 [lmap {name mean} $means {list $name $mean}]]
+  puts "clock tree: $clock $label: earliest groups [join [lmap item [lrange $ranked 0 3] {
+    format "%s %.1f" {*}$item}] {, }]"
+}
+
+# Balance a register tree level by level, from the roots down
+# Every cell starts at its fastest size, and the latest group then sets the
+# target for all levels.
+proc balance_tree {clock} {
+  global block clock_root_ladder clock_branch_ladder clock_gate_ladder clock_level_ladder
+  set levels [dict create]
+  set groups [dict create]
+  foreach name $::clock_cells {
+    set inst [$block findInst $name]
+    if {[string match ${clock}_root_* $name]} {
+      dict set levels roots $name $clock_root_ladder
+    } elseif {[string match ${clock}_branch_* $name]} {
+      dict set levels branches $name $clock_branch_ladder
+    } elseif {[string match ${clock}_level_* $name]} {
+      dict set levels gates $name $clock_level_ladder
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && \
+        [string match ${clock}_branch_* [[[$inst findITerm CLK] getNet] getName]]} {
+      dict set levels gates $name $clock_gate_ladder
+    } else {
+      continue
+    }
+  }
+  dict for {level ladders} $levels {
+    dict for {name ladder} $ladders {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $ladder end]]
+    }
+  }
+  dict for {name ladder} [dict get $levels gates] {
+    dict set groups $name [registers_below [$block findInst $name]]
+  }
+  # The groups below each cell
+  set below [dict create]
+  dict for {name ladder} [dict get $levels gates] {
+    set cell $name
+    while {1} {
+      dict lappend below $cell $name
+      set inst [$block findInst $cell]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [[$driver getInst] getName]
+    }
+  }
+  estimate_parasitics -global_routing
+  set means [group_means $clock $groups]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set ranked [lsort -real -decreasing -index 1 [lmap {name mean} $means {list $name $mean}]]
+  puts "clock tree: $clock latest groups at the fastest sizes: [join [lmap item [lrange $ranked 0 5] {
+    format "%s %.1f" {*}$item}] {, }]"
+  puts "clock tree: $clock earliest groups at the fastest sizes: [join [lmap item [lrange $ranked end-5 end] {
+    format "%s %.1f" {*}$item}] {, }]"
+  foreach level {roots branches gates} {
+    balance_cells $clock $level [dict get $levels $level] $below $groups $target
+  }
+
+  # Last, the leaves, each its own group, within the slew limit at the registers
+  set leaves [dict create]
+  set leaf_groups [dict create]
+  foreach name $::clock_cells {
+    if {[string match ${clock}_leaf_* $name]} {
+      dict set leaves $name $::clock_leaf_ladder
+      dict set leaf_groups $name [registers_below [$block findInst $name]]
+    }
+  }
+  set leaf_below [dict map {name ladder} $leaves {list $name}]
+  balance_cells $clock leaves $leaves $leaf_below $leaf_groups $target
 }
 
 # Read the constraints again, so that port budgets count from the tree
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+detailed_placement
+
+# Route globally, so that the balancing and the repair time the trees on the
+# wires that they will take, priced as extraction prices them: placement
+# estimates came out 8 to 14 ps later than extraction, and unevenly so (runs
+# t11 and t13)
+source $::env(FLOW_TOOL_HOOKS)/clock_tree.tcl
+foreach {layers share} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route
+balance_tree clk
+global_route -start_incremental
 
 # Delay the configuration tree to meet the core tree
 # The two clocks are timed together, so the axi_clk root gets buffers until
 # its registers' mean arrival at the slow corner matches that of clk.
-set axi_root [root_buffer axi_clk]
+set axi_root [$block findInst axi_clk_root_0]
 set axi_port_net [[$block findBTerm axi_clk] getNet]
 set root_box [$axi_root getBBox]
 set root_x [expr {double([$root_box xMin]) / $dbu}]
 set root_y [expr {double([$root_box yMin]) / $dbu}]
 for {set step 0} {$step < 16} {incr step} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival axi_clk ss]}]
   puts [format "clock tree: axi_clk %.1f ps ahead of clk after %d delay buffers" $gap $step]
   if {$gap < $clock_delay_step / 2.0} {
     break
   }
   insert_buffer -buffer_cell $clock_delay_buffer -net $axi_port_net \
-    -location [list $root_x [expr {$root_y - 1.0}]] \
-    -buffer_name axi_clock_delay -net_name axi_clock_delay_net
+    -location [list $root_x $root_y] -buffer_name axi_clock_delay -net_name axi_clock_delay_net
   set axi_port_net [[$block findBTerm axi_clk] getNet]
 }
 
-# Keep the hand-built clock cells as they are
+# Keep the clock cells and nets as built
 foreach inst [$block getInsts] {
-  if {[regexp {^(macro_clock_|axi_clock_delay)} [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
+  if {[string match axi_clock_delay* [$inst getName]]} {
+    lappend clock_cells [$inst getName]
   }
 }
+foreach name $clock_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach name $clock_nets {
+  set_dont_touch [get_nets $name]
+}
+puts "clock tree: [llength $clock_cells] clock cells and [llength $clock_nets] clock nets kept as built"
 
 # Legalize the new cells
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
 # Report the trees
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 clock_summary built
 
-# Repair against the tree at the 515 ps mesh budget
+# Repair against the tree at the 515 ps mesh budget, on the global routes
 set ::env(MESH_BUDGET_PS) $repair_mesh_budget_ps
 read_constraints
-estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 set before [llength [$block getInsts]]
@@ -174,14 +567,15 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "repair: $hold_buffers hold buffers"
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 clock_summary repaired
 
 # Report timing at both mesh budgets
 foreach budget $mesh_budgets {
   set ::env(MESH_BUDGET_PS) $budget
   read_constraints
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   report_corners "clock tree $budget"
 }
 set report $build_dir/reports/clock_tree.rpt

@@ -1,4 +1,4 @@
-# Hold repair on the routed block
+# Setup and hold repair on the routed block
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/corners.tcl
@@ -13,13 +13,17 @@ set block [ord::get_db_block]
 read_spef $build_dir/9_detail_route.spef
 report_corners "routed before hold repair"
 
-# Repair the ends under the routed margin
+# Repair setup, then the ends under the routed hold margin
+# Setup at the mesh budget of the run: on the ECO's 515 ps, output paths from
+# registers late in the clk tree missed by up to 5.5 ps after routing (run t18).
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+report_corners "routed after setup repair"
 repair_hold $route_hold_margin $route_hold_margin
 set changed {}
 foreach inst [$block getInsts] {

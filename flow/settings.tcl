@@ -68,10 +68,49 @@ set timing_corners {ss SS ff FF}
 
 # Clock tree
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_max_slew 60
-set clock_max_skew 20
+# Leaves: registers per leaf buffer. A gate drives at most clock_gate_leaves
+# leaves, over eight of them leaves of half the input load, and larger groups
+# get larger leaves.
+set clock_leaf_size 24
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_leaves 12
+set clock_light_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_large_leaf_buffer BUFx24_ASAP7_75t_L
+# Level buffers stand in for a gate over ungated registers, each over this
+# many leaves
+set clock_level_size 4
+set clock_level_buffer BUFx12f_ASAP7_75t_L
+# Gates and level buffers per branch buffer
+set clock_branch_size 5
+set clock_branch_buffer BUFx24_ASAP7_75t_L
+# Root buffers of clk, in a row at the pin with this pitch in microns. They
+# load the port half as much as the larger buffers, since its driver is weak.
+set clock_root_count 7
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_root_pitch 3.0
+# Distance in microns added to a branch's own from the pin, as its weight
+# when the branches are shared among the roots
+set clock_root_reach 20.0
+# Clock gate sizes by the most leaves that each drives; all load their
+# clock pin alike, so resizing a gate leaves its branch's load as it was
+set clock_gate_sizes {1 ICGx2p67DC_ASAP7_75t_L 2 ICGx4DC_ASAP7_75t_L 4 ICGx5p33DC_ASAP7_75t_L
+  6 ICGx6p67DC_ASAP7_75t_L 99 ICGx8DC_ASAP7_75t_L}
+# Sizes from slow to fast for balancing, each level at its usual load
+set clock_root_ladder {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L}
+set clock_branch_ladder {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_gate_ladder {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R
+  ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+  ICGx8DC_ASAP7_75t_L}
+set clock_level_ladder {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
+set clock_leaf_ladder {BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# A group may end this many ps earlier than the latest, the target
+set clock_balance_tolerance 3.0
+set clock_balance_rounds 16
 set macro_store_buffer BUFx24_ASAP7_75t_L
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
