@@ -13,17 +13,31 @@ set block [ord::get_db_block]
 read_spef $build_dir/9_detail_route.spef
 report_corners "routed before hold repair"
 
-# Repair setup, then the ends under the routed hold margin
-# Setup at the mesh budget of the run: on the ECO's 515 ps, output paths from
-# registers late in the clk tree missed by up to 5.5 ps after routing (run t18).
+# Repair hold to the routed margin, setup at the 515 ps mesh budget, and hold again
+# The base must meet the ECO's budget before the ECO, which may not change
+# logic. Output paths from registers late in the clk tree missed 515 ps by up
+# to 5.5 ps in the routed ECO and 17.5 ps in the routed base (run t18). The
+# setup repair only sizes and buffers; run first, it left a flit input with
+# 0.8 ps of hold at FF once rerouted (run t18), so hold is repaired before it
+# and once more after.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-report_corners "routed after setup repair"
+repair_hold $route_hold_margin $route_hold_margin
+set budget [expr {[info exists ::env(MESH_BUDGET_PS)] ? $::env(MESH_BUDGET_PS) : ""}]
+set ::env(MESH_BUDGET_PS) $repair_mesh_budget_ps
+read_constraints
+repair_timing -setup -sequence {size buffer} -setup_margin $setup_margin
+report_corners "routed after setup repair at $repair_mesh_budget_ps ps"
+if {$budget eq ""} {
+  unset ::env(MESH_BUDGET_PS)
+} else {
+  set ::env(MESH_BUDGET_PS) $budget
+}
+read_constraints
 repair_hold $route_hold_margin $route_hold_margin
 set changed {}
 foreach inst [$block getInsts] {
