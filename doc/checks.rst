@@ -346,6 +346,15 @@ gates. All times are in ps.
 
 No macro is on a port path. Every limit passes at every corner.
 
+On the base of release 1.2 (run r09, commit ee08a8e, checked in run f30) the
+``clk`` registers spread from 208.6 to 225.1 ps at SS around a mean of
+215.7 ps, 14.8 ps across the port registers, and the trees' means are 1.0 ps
+apart. The macro lead is 20.1 to 63.0 ps at SS and 4.9 to 45.4 ps at TT, but
+-3.7 to 35.9 ps at FF, so the check fails at FF: the top row of ``u_store0``,
+in the far corner from the ``clk`` pin, lags the register mean by 3.7 ps.
+This failure stays in as a listed miss (README, open items); the trials that
+looked for the lead are runs t19 to t27 of *Joliet-XP runs*.
+
 The port budgets count from the mean arrival of each clock's registers. A
 port register that is clocked ``d`` after the mean loses ``d`` of hold slack
 on an input path and ``d`` of setup slack on an output path, and a register

@@ -10,30 +10,35 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.1 runs are f24 (base) and f25 (ECO), made by ``make signoff`` on the
-release commit ``de1da9e``. Release 1.0 was signed off in runs f14 and f15 on
-commit ``faff017``, and ``make signoff`` on that commit rebuilds it.
+release 1.2 runs are f30 (base) and f31 (ECO), made by ``make signoff`` on the
+release commit ``5d1b346``. Release 1.1 was signed off in runs f24 and
+f25 on commit ``de1da9e``, and release 1.0 in runs f14 and f15 on commit
+``faff017``; ``make signoff`` on either commit rebuilds it.
 
 
-Changes since release 1.0
+Changes since release 1.1
 =========================
 
-Release 1.1 has the RTL, the ports, the outline, the pin places and the
-constraints of release 1.0. Only the layout changed, to take out most of its
-hold cells:
+Release 1.2 has the RTL, the ports, the outline, the pin places and the
+constraints of releases 1.0 and 1.1. Only the clock trees changed, and with
+them the hold cells and the timing views:
 
-* The scan chains keep to one clock gate for as long as they can, so a chain
-  holds the same flops in a new order. Each chain has the same length, scan
-  ports and clock as before. Take the order from the new ``joliet_xp_scan.txt``
-  if your test patterns depend on it.
-* Hold is repaired with the margins of *Joliet-XP specification*, section
-  "Clocks, modes, scan and clock gating", and once more on the routed block.
-  The base has 1,923 hold delay cells, down from 8,043.
-* The ``clk`` tree came out one buffer level deeper above the clock gates, and
-  its insertion delay at SS is 289.1 ps, 16.9 ps more than in release 1.0 (see
-  "Clocks"). Balance the top against the new figures.
-* The timing models, abstract, netlist, DEF and SPEF are new. Replace all of
-  them together.
+* The ``clk`` tree is built by the project's own script. Its insertion delay
+  at SS is 215.7 ps, 73.4 ps less than in release 1.1, and the ``axi_clk``
+  tree follows it (see "Clocks"). Balance the top against the new figures.
+* The SRAM clocks lead the register mean by less than before, and at FF the
+  latest SRAM clock pin now lags it by 3.7 ps (see "Clocks"). The block meets
+  the macros' hold by itself; nothing changes for the top.
+* The ``clk`` pin loads the top's clock net with 14.16 fF at SS, nearly
+  twice release 1.1's 7.50 fF, because nine buffers hang on it; the
+  ``axi_clk`` pin loads 0.73 fF, from 5.76 fF (see "Clocks"). Size the top's
+  last clock buffer for it.
+* The routed block repairs setup at the ECO's 515 ps budget, so both
+  revisions keep some 12 ps of setup at 515 ps.
+* ``axi_clk`` may now arrive at most 9.1 ps after ``clk`` at FF, where
+  release 1.1 allowed 15.5 ps, and up to 22.9 ps before it (see "Clocks").
+* The scan chains keep the order of release 1.1. The timing models, abstract,
+  netlist, DEF and SPEF are new. Replace all of them together.
 
 
 Hand-off folders
@@ -120,8 +125,8 @@ sits and in the mesh budgets they are signed off at.
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
    * - Sign-off
-     - f24
-     - f25
+     - f30
+     - f31
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -166,8 +171,8 @@ block's constraints declare both at their pins with no latency and no skew
 between them, and time the paths between them as ordinary paths, with 28 ps of
 setup and 8 ps of hold uncertainty. Deliver the two rising edges to the pins of
 each stop within the margins below. They are the worst slacks of the paths
-between the two clocks in mode ``func``, as the hand-off read-backs of runs f24
-and f25 timed them, the smaller of the two revisions at each corner. Setup on
+between the two clocks in mode ``func``, as the hand-off read-backs of runs f30
+and f31 timed them, the smaller of the two revisions at each corner. Setup on
 these paths has over 160 ps to spare, so hold binds.
 
 .. list-table::
@@ -178,14 +183,14 @@ these paths has over 160 ps to spare, so hold binds.
      - ``axi_clk`` may arrive later than ``clk`` by
      - ``axi_clk`` may arrive earlier than ``clk`` by
    * - SS
-     - 19.5 ps
-     - 113.3 ps
+     - 49.9 ps
+     - 48.0 ps
    * - TT
-     - 16.4 ps
-     - 60.8 ps
+     - 21.7 ps
+     - 32.7 ps
    * - FF
-     - 15.5 ps
-     - 29.3 ps
+     - 9.1 ps
+     - 22.9 ps
 
 These margins come on top of the 8 ps of hold uncertainty that the block
 already allows. Keep the skew between the pins within 8 ps and the margins stay
@@ -193,7 +198,8 @@ unused.
 
 Each pin drives one clock tree. The top balances the 64 stops against the mean
 arrival at each tree's registers, measured from the pin (clock report of run
-f24, *Joliet-XP own checks*, section "Clock report").
+f30, *Joliet-XP own checks*, section "Clock report"). Release 1.1's figures
+stand beside them.
 
 .. list-table:: Insertion delay, pin to registers
    :header-rows: 1
@@ -204,66 +210,72 @@ f24, *Joliet-XP own checks*, section "Clock report").
      - ``axi_clk``, mean (least to most)
      - SRAM clocks, mean
    * - SS
-     - 289.1 ps (280.0 to 297.2)
-     - 293.7 ps (292.2 to 295.0)
-     - 219.7 ps
+     - 215.7 ps (208.6 to 225.1); 1.1: 289.1
+     - 214.7 ps (211.0 to 218.7); 1.1: 293.7
+     - 174.3 ps; 1.1: 219.7
    * - TT
-     - 218.3 ps (210.2 to 226.3)
-     - 211.5 ps (209.6 to 214.2)
-     - 173.6 ps
+     - 158.2 ps (147.8 to 169.2); 1.1: 218.3
+     - 157.9 ps (154.7 to 160.7); 1.1: 211.5
+     - 133.2 ps; 1.1: 173.6
    * - FF
-     - 178.6 ps (169.9 to 188.5)
-     - 164.3 ps (162.3 to 167.3)
-     - 148.8 ps
+     - 126.4 ps (113.6 to 138.7); 1.1: 178.6
+     - 125.0 ps (122.1 to 127.3); 1.1: 164.3
+     - 110.4 ps; 1.1: 148.8
 
-The SRAM clocks run through clock gates on a branch of their own and arrive
-46.8 to 100.2 ps ahead of the registers' mean at SS (7.9 to 59.9 ps at FF),
-which meets the macros' hold. They are not sinks of the tree that the top
-balances. The ECO leaves the trees as they are.
+The SRAM clocks run through clock gates on a branch of their own, which starts
+at the pin beside the register tree's roots. They arrive 20.1 to 63.0 ps ahead
+of the registers' mean at SS and 4.9 to 45.4 ps at TT. At FF they range from
+35.9 ps ahead to 3.7 ps behind: the top row of ``u_store0``, in the block's far
+corner from the ``clk`` pin, has some 230 µm of wire on its branch, which
+speeds up less from SS to FF than the register tree does. The block repairs
+the macros' hold itself, so nothing is needed from the top. The SRAM clocks are
+not sinks of the tree that the top balances, and the ECO leaves the trees as
+they are.
 
-The ``clk`` tree's insertion delay at SS is about 31% of the period, and every
-stop adds it to the top's own tree. The hold report (``make hold-report`` on
-the build of run f24) splits it as below, with the means at the 96 gates and
-at the 9,938 registers:
+The ``clk`` tree is built by ``flow/clock_tree.tcl`` from the data flow. Every
+register has a leaf buffer over at most 24 registers; each clock gate is sized
+for its leaves, stands at their centre and drives them directly; five gates
+share a branch buffer; and seven roots stand at the pin, each taking a group
+of branches that lie near each other, the far ones fewer. The tree is balanced
+level by level on its global routes. ``make clock-stages`` splits the mean
+insertion delay at SS as below (``runs/clock/``):
 
 .. list-table:: Where the ``clk`` insertion delay goes, mean at SS
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Part
-     - Release 1.0 (f14)
      - Release 1.1 (f24)
+     - Release 1.2 (f30)
      - Cells
-   * - pin to the clock gates' inputs
-     - 183.2 ps
-     - 200.8 ps
-     - the pin's own wire and 3 buffer levels (1.0) or 4 (1.1) for most
-       registers
-   * - through the gate
-     - 33.9 ps
-     - 34.4 ps
-     - one ``ICGx1``
-   * - gate output to the registers
-     - 54.9 ps
-     - 53.8 ps
-     - 2 buffer levels for most registers
+   * - pin and its wire to the first cell
+     - 15.7 ps
+     - 24.7 ps
+     - the port's driver, two roots (1.1) or nine (1.2)
+   * - cells and wires above the gates
+     - 170.8 ps
+     - 116.3 ps
+     - 3 to 7 buffer levels (1.1); a root and a branch (1.2)
+   * - the gate and its input wire
+     - 37.1 ps
+     - 38.4 ps
+     - ``ICGx1`` (1.1); ``ICGx1`` to ``ICGx8DC`` (1.2)
+   * - below the gates, to the registers
+     - 65.7 ps
+     - 36.4 ps
+     - a root and one or two leaf levels (1.1); one leaf (1.2)
    * - total, pin to registers
-     - 272.0 ps
-     - 289.0 ps
+     - 289.1 ps
+     - 215.7 ps
      -
 
-All but 484 registers are behind a clock gate. The hold work of release 1.1
-did not aim at the tree, but the new chain order moved cells a little in
-placement, and the tree builder then put one more buffer level above the gates
-for most registers, which added about 17 ps. A shorter tree looks within
-reach, and it is left for a later release: the tree above the gates balances
-with buffers that drive a single buffer (for example ``clkbuf_3_0__f_clk``,
-fan-out 1, ahead of the leaf of ``u_in_w``'s slot 0), and each gate drives a
-buffer of its own before its leaves.
-
-The pins load the top's clock net with 7.50 fF (``clk``) and 5.76 fF
-(``axi_clk``) at SS, 7.86 and 5.79 fF at TT, and 8.42 and 5.83 fF at FF
-(the base's timing models of run f24).
+All but 484 registers are behind a clock gate; those have a level buffer in
+the gates' place. The pins load the top's clock net with 14.16 fF (``clk``)
+and 0.73 fF (``axi_clk``) at SS, 15.04 and 0.76 fF at TT, and 16.41 and
+0.80 fF at FF (the base's timing models of run f30); release 1.1 loaded 7.50
+and 5.76 fF at SS. The ``clk`` pin drives nine buffers in a row beside it, the
+tree's seven roots and the two SRAM roots, and the ``axi_clk`` pin one delay
+buffer.
 
 
 Port timing
@@ -348,10 +360,11 @@ block. Connect the top's bumps or its M9 grid to them. M8 and M9 carry no
 signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
-draws 112.3 mW at TT, 89.0 mW of it in the 18 SRAMs (run f24), and the ECO
-revision 112.4 mW (run f25). Its own static drop, fed from its pins, is 1.25%
-of the supply on VDD (8.7 mV) and on VSS (8.8 mV), at the port cells of the
-east edge (run f24). The 3% limit covers the whole path from the bump, and the
+draws 113.0 mW at TT, 89.0 mW of it in the 18 SRAMs and 4.40 mW in the clock
+network (run f30), and the ECO revision 112.9 mW (run f31); release 1.1 drew
+112.3 mW, 3.96 mW of it in the clock network. Its own static drop, fed from
+its pins, is 1.02% of the supply on VDD (7.1 mV) and 1.03% on VSS (7.2 mV)
+(run f30). The 3% limit covers the whole path from the bump, and the
 block's drop and the top's drop add, so the top's grid has the remaining 1.7%
 to the block's pins.
 

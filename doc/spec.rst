@@ -636,7 +636,9 @@ clock tree, after global routing and once more on the routed block:
 
 Only the ends that miss the margin are repaired. The routed repair reads the
 parasitics from the same extractor as sign-off, because the layout tool's own
-extraction reads hold at FF about 2 ps better.
+extraction reads hold at FF about 2 ps better. On the routed block, setup is
+repaired at the ECO's 515 ps mesh budget between two passes of hold repair,
+since the ECO may not change logic (run t18).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
@@ -644,6 +646,22 @@ Every buffer slot, output register, store stage, fill stage and register group
 is gated, and so is each port of every staging macro. The flow sizes the
 macros' gates to ``ICGx8DC_ASAP7_75t_L``, which drives a 25 fF clock pin
 within the 60 ps slew limit.
+
+The clock trees are built by ``flow/clock_tree.tcl``, not by the layout tool's
+tree builder (release 1.2). Each gate's registers are split into leaves of at
+most 24 registers with a leaf buffer at each centre; the gate is sized for its
+leaves, from ``ICGx1`` to ``ICGx8DC``, moved to their centre, and drives them
+directly. The 484 ungated ``clk`` registers get level buffers in the gates'
+place. Five gates or level buffers share a branch buffer, and seven
+``BUFx12`` roots stand in a row at the ``clk`` pin, each taking a group of
+branches that lie near each other, far branches weighing more. The tree is
+routed globally, priced as extraction prices it, and balanced level by level,
+from the roots to the leaves, by stepping cells to slower sizes until every
+group reaches the latest group of the tree. The macros' gates hang under one
+row buffer per row of macros and one root per store at the pin. ``axi_clk``
+gets a tree of the same levels and a chain of delay buffers that brings its
+mean to that of ``clk``. *Joliet-XP runs*, t11 to t27, gives the trials behind
+this form.
 
 
 Resets

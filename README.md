@@ -16,83 +16,112 @@ fill-bus pins on all four edges.
 
 ## Status
 
-This is release 1.1, at commit `de1da9e`. It has the RTL of release
+This is release 1.2, at commit `5d1b346`. It has the RTL of release
 1.0, frozen at commit `ec502b7`, and the outline of 194.616 x 131.220 µm that
-the locked limits hold (`die_area_um2` at most 25,538 µm²). Release 1.1 takes
-out most of the hold delay cells of 1.0: the base now has 1,923 of them
-(129 µm²), where 1.0 had 8,043 (492 µm²). Two layouts are built from this
-repository: the base block (run r07), and the late ECO on it (run e05), which
-moves device port 1 to the north edge and raises the mesh budgets to 515 ps.
-`make signoff` from a clean checkout with an empty HOME rebuilt both, and the
-sign-off command with its release bars gave SIGNOFF PASS for the base (run
-f24) and for the ECO (run f25), with the figures that the record runs f22 and
-f23 wrote to `runs/signoff.csv`. The own checks, the ECO checks and the
-hand-off passed with them. The clones had no lock folder beside them, so their
+the locked limits hold (`die_area_um2` at most 25,538 µm²). Release 1.2
+replaces the layout tool's `clk` tree by one that `flow/clock_tree.tcl` builds
+from the data flow: leaves under each clock gate, each gate sized and placed
+among its leaves, five gates to a branch buffer, and seven roots at the pin,
+balanced level by level on the global routes. The base's `clk` tree now
+reaches the registers 215.7 ps after the pin at SS, where 1.1 took 289.1 ps.
+Two layouts are built from this repository: the base block (run r09), and the
+late ECO on it (run e07), which moves device port 1 to the north edge and
+raises the mesh budgets to 515 ps. `make signoff` from a clean checkout with
+an empty HOME rebuilt both, and the sign-off command with its release bars
+gave SIGNOFF PASS for the base (run f30) and for the ECO (run f31), with the
+figures that the record runs f28 and f29 wrote to `runs/signoff.csv`. The ECO
+checks and the hand-off passed with them; of the own checks, the clock report
+failed at FF (below). The clones had no lock folder beside them, so their
 lock check was not applicable; `signoff lock` in the checkout gives LOCK
-PASS. Every figure below comes from f24 and f25 (*Joliet-XP runs*,
-`runs/runs.rst`), and later commits change documents only.
+PASS. Every figure below comes from f28 to f31 (*Joliet-XP runs*,
+`runs/runs.rst`) and from `make clock-stages` and `make hold-report` on the
+same layouts, and later commits change documents only.
 
-Release 1.0 is commit `faff017` (runs f14 to f17). To rebuild it, check out
-that commit and run `make signoff`.
+Release 1.1 is commit `de1da9e` (runs f22 to f25), and release 1.0 is commit
+`faff017` (runs f14 to f17). To rebuild either, check out its commit and run
+`make signoff`.
 
 The hand-off folders are `build/handoff/base` and `build/handoff/eco`, each
-with a manifest (section "Hand-off views" below), and the manifests of f24
-and f25 are in `runs/handoff/`. How to build the block into the die, and what
-changed for the integrator since 1.0, is in
+with a manifest (section "Hand-off views" below), and the manifests of f30
+and f31 are in `runs/handoff/`. How to build the block into the die, and what
+changed for the integrator since 1.1, is in
 [doc/integration.rst](doc/integration.rst).
 
-Closed since release 1.0:
+Closed since release 1.1:
 
-* The hold cells. `make hold-report` traced those of 1.0 (run t04, output in
-  `runs/hold/`): 5,606 of the 8,617 hold cells, buffers included, stood in
-  front of scan inputs, each fed from a flop behind another clock gate, and
-  the flow padded ends that already met its margin. The chains now keep to one clock gate for as long
-  as they can (1,505 of 9,998 hops change gate, from 6,653), only the ends
-  that miss the margin are repaired, the scan inputs with 5 ps of margin
-  and every other path with 12 ps, and a last repair on the routed block
-  reads the parasitics that sign-off extracts and aims 6 ps past zero (runs
-  t05 to t10). A release candidate with 3 ps there (runs f18 to f21) passed
-  sign-off but kept only 2.8 ps of hold at FF, and was not released.
-* The ECO now times its moved nets on their own global routes (run t08).
-* The four surviving mutants were put to the equivalence checker
-  (`make mutant-equivalence`, *Joliet-XP own checks*). None was proved
-  equivalent: two were undecided within 540 s, and the two differences found
-  need a clock ratio that the block never sees or could not be reproduced in
-  simulation. They stay listed below.
+* A clock report of its own. `make clock-stages` gives each stage of both
+  trees, from the pin to the registers, with its fan-out, cells and delays,
+  and where the mean insertion delay goes; the reports of the 1.1 and 1.2
+  bases are in `runs/clock/`. On 1.1 it showed 143 ps of the 289 ps in four to
+  seven buffer levels above the gates, eight buffers there driving a single
+  load, and 85 of the 96 gates driving a single root buffer.
+* The tree. Above the gates no `clk` buffer drives a single load. Each gate
+  is sized for its leaves (`ICGx1` to `ICGx8DC`), stands at their centre and
+  drives them directly. The tree is balanced on the global routes, priced by
+  the kit's extraction rules, and the routed block repairs setup at the run's
+  mesh budget between two passes of hold repair (runs t11 to t27, f26 and
+  f27).
+* The routed hold margin's reason now rests on this project's own runs, and
+  the hold report has the project's style.
 
-| Figure | 1.0 base (f14) | 1.1 base (f24) | 1.0 ECO (f15) | 1.1 ECO (f25) |
+| Figure | 1.1 base (f24) | 1.2 base (f30) | 1.1 ECO (f25) | 1.2 ECO (f31) |
 |---|---|---|---|---|
-| Hold delay cells (HB*), area | 8,043, 492 µm² | 1,923, 129 µm² | 7,946, 486 µm² | 1,888, 127 µm² |
-| Added by the repair after the tree, after global routing, on the routed block | 5,678, 2,059, none | 1,117, 503, 45 | | 19 in the ECO, 0 |
-| Routed cells | 40,835 | 34,341 | 40,893 | 34,494 |
-| Standard-cell area | 6,430 µm² | 6,046 µm² | 6,436 µm² | 6,059 µm² |
-| Routed utilization (target 47%) | 47.8% | 46.2% | 47.8% | 46.3% |
-| `clk` insertion at SS, least to most | 272.2 ps, 261.3 to 283.8 | 289.1 ps, 280.0 to 297.2 | the base's | the base's |
-| `clk` insertion at FF, least to most | 167.9 ps, 162.2 to 176.7 | 178.6 ps, 169.9 to 188.5 | the base's | the base's |
-| Setup at SS | +44.3 ps (425 ps) | +56.2 ps (425 ps) | +14.3 ps (515 ps) | +8.3 ps (515 ps) |
-| Hold at SS, FF | +14.4, +4.8 ps | +16.6, +6.1 ps | +12.7, +5.4 ps | +15.6, +6.1 ps |
-| Flit inputs' worst hold at FF (hold report) | +11.0 ps | +6.4 ps | | |
-| Workload power at TT, without the SRAMs | 112.5 mW, 23.5 mW | 112.3 mW, 23.3 mW | 112.8 mW, 23.8 mW | 112.4 mW, 23.4 mW |
-| ECO changes | | | 442 of 42,869 (1.03%) | 534 of 36,375 (1.47%) |
+| `clk` insertion at SS, least to most | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 | the base's | 215.8 ps |
+| `clk` insertion at TT, least to most | 218.3 ps, 210.2 to 226.3 | 158.2 ps, 147.8 to 169.2 | the base's | the base's |
+| `clk` insertion at FF, least to most | 178.6 ps, 169.9 to 188.5 | 126.4 ps, 113.6 to 138.7 | the base's | 126.4 ps |
+| `axi_clk` insertion at SS, TT, FF | 293.7, 211.5, 164.3 ps | 214.7, 157.9, 125.0 ps | the base's | the base's |
+| `axi_clk` spread at SS, TT, FF | 2.8, 4.6, 4.9 ps | 7.7, 6.0, 5.2 ps | | |
+| `clk` buffer levels above and below the gates | 3 to 7 above (4 for 7,699 registers), 0 to 3 below | 2 above (root, branch), 1 below (leaf); 4 and none for the 484 ungated registers | | |
+| Clock buffers, their area | 599, 153.9 µm² | 520, 162.8 µm² | | |
+| Clock gates, their area | 135, 51.2 µm² | 135, 87.1 µm² | | |
+| Clock wire, routed | 23,991 µm | 24,651 µm | | |
+| Clock network power, workload power at TT | 3.96 mW, 112.3 mW | 4.40 mW, 113.0 mW | 3.96 mW, 112.4 mW | 4.40 mW, 112.9 mW |
+| SRAM clocks' lead on the register mean, SS and FF | 46.8 to 100.2 ps, 7.8 to 59.9 ps | 20.1 to 63.0 ps, -3.7 to 35.9 ps | | |
+| Hold delay cells (HB*), area | 1,923, 129 µm² | 2,354, 158 µm² | 1,888, 127 µm² | 2,475, 166 µm² |
+| Hold cells that drive macro pins only | 65 | 361 | | |
+| Flit inputs' worst hold at FF (hold report) | +6.4 ps | +7.3 ps | +6.7 ps | +7.2 ps |
+| Routed cells | 34,341 | 35,194 | 34,494 | 35,296 |
+| Standard-cell area | 6,046 µm² | 6,173 µm² | 6,059 µm² | 6,179 µm² |
+| Routed utilization (target 47%) | 46.2% | 46.7% | 46.3% | 46.8% |
+| Setup at SS | +56.2 ps (425 ps), +8.2 ps at 515 ps (timing-515) | +53.3 ps (425 ps), +11.9 ps at 515 ps (timing-515) | +8.3 ps (515 ps) | +11.9 ps (515 ps) |
+| Hold at SS, FF | +16.6, +6.1 ps | +17.8, +5.8 ps | +15.6, +6.1 ps | +15.4, +6.2 ps |
+| ECO changes | | | 534 of 36,375 (1.47%) | 487 of 37,228 (1.31%) |
 
-The `clk` tree came out one buffer level deeper above the clock gates in 1.1,
-because the new chain order moved cells a little and the tree builder then
-clustered them otherwise. *Joliet-XP integration notes*, section "Clocks",
-gives where the insertion delay goes and why a shorter tree is the next job.
+The clock network power is the sign-off's clock group (clock buffers, gates
+and nets) on the workload at TT. It rose by 0.44 mW: the gates now drive
+their leaves, and in the leaves the `BUFx16f` draws more than 1.1's `BUFx12f`
+and `BUFx8`.
 
 Open items:
 
+* The clock report fails at FF: the latest SRAM clock pin, in the top row of
+  `u_store0` in the die's far corner from the pin, arrives 3.7 ps after the
+  register mean at FF, where the check asks for no lag (*Joliet-XP own
+  checks*, "Clock report"). It leads by 20.1 ps at SS. The other ten own
+  checks pass. That macro branch has about 230 µm of wire from the pin, so
+  it speeds up less from SS to FF than the balanced register tree, whose near
+  groups are slowed by cells. The hold of the macros is met at every corner,
+  with 361 hold cells that drive macro pins only (1.1 had 65). The trials after t18 looked for the lead and
+  found none that kept the register mean near 220 ps (*Joliet-XP runs*, t19
+  to t27); keeping the macros ahead at FF would hold the mean near 228 ps.
+* The hold cells rose to 2,354 in the base (1.1: 1,923), where the target was
+  no rise. The far register groups, which set the tree's target, are port
+  registers clocked up to 12.3 ps after the mean at FF, and the port budgets
+  count from the mean.
+* The clock network's power rose by 0.44 mW (above), where the target was a
+  fall.
+* The `clk` registers spread 16.5 ps at SS in the base (208.6 to 225.1),
+  within 20 ps, and 25.1 ps at FF.
+* `axi_clk` keeps a chain of six `BUFx2` delay buffers ahead of its root,
+  after its tree took the levels of the `clk` tree: its 80 registers sit 20
+  to 45 µm from its pin. With them, eight `axi_clk` buffers drive a single
+  load; *Joliet-XP runs*, t11 to t27, names them and gives their reasons.
 * Four mutants survive the testbench (29 of 30 and 17 of 20 are caught), and
   the equivalence checker proved none of them unobservable. The tests that
   each would need are listed in *Joliet-XP own checks*, section "Mutant
   equivalence". The testbench is locked for this release.
-* The `clk` tree's insertion delay is 289 ps at SS, about 31% of the period,
-  and it grew by 17 ps in this release. A shorter tree is not tried here.
 * The flit inputs still have one delay cell for most bits, ahead of their
-  slots. Clocking the slots early was not tried: a slot's clock gate takes its
-  enable from the `rx_valid` pin with 20.3 ps of setup to spare at 515 ps in
-  the candidate's ECO (e04), and the flit inputs would need their slots some
-  20 to 30 ps early.
+  slots.
 * The SRAM power and timing rest on a typical-only view, so they are
   estimates.
 * The design is about 27,000 synthesized cells, not the planned 47,000. The
@@ -108,40 +137,42 @@ run f01).
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and 28/8 ps of uncertainty, and
-hold is also checked at FF. The 1.1 columns come from run f24 on the routed
-run r07 and from run f25 on the ECO e05, and the 1.0 column from runs f14 and
-f15 (*Joliet-XP runs*, in `runs/runs.rst`), with the project's own checks on
-the same databases. Where the 1.0 column gives two figures, the second is the
+hold is also checked at FF. The 1.2 columns come from run f30 on the routed
+run r09 and from run f31 on the ECO e07, and the 1.1 column from runs f24 and
+f25 (*Joliet-XP runs*, in `runs/runs.rst`), with the project's own checks on
+the same databases. Where the 1.1 column gives two figures, the second is the
 ECO's.
 
-| Target | Specification | 1.0 (f14, f15) | 1.1 base (f24) | 1.1 ECO (f25) |
+| Target | Specification | 1.1 (f24, f25) | 1.2 base (f30) | 1.2 ECO (f31) |
 |---|---|---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +44.3 ps; +14.3 ps at 515 ps | setup +56.2 ps | setup +8.3 ps (at 515 ps) |
-| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | tree means 3.3 ps apart at SS | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk` |
-| Scan shift | 100 MHz, mode `shift` | setup +5.48 ns | setup +5.52 ns | setup +5.52 ns |
-| Hold | no violation at SS and FF | +14.4 and +4.8 ps; +12.7 and +5.4 ps | +16.6 ps (SS), +6.1 ps (FF) | +15.6 ps (SS), +6.1 ps (FF) |
-| Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +14.1 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +8.2 ps (timing-515) | met at 515 ps |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +56.2 ps; +8.3 ps at 515 ps | setup +53.3 ps | setup +11.9 ps (at 515 ps) |
+| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk`, tree means 1.0 ps apart at SS (clock report) | timed with `clk` |
+| `clk` insertion delay (issue target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 (16.5 ps) | 215.8 ps |
+| Scan shift | 100 MHz, mode `shift` | setup +5.52 ns | setup +5.50 ns | setup +5.50 ns |
+| Hold | no violation at SS and FF | +16.6 and +6.1 ps; +15.6 and +6.1 ps | +17.8 ps (SS), +5.8 ps (FF) | +15.4 ps (SS), +6.2 ps (FF) |
+| Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +8.2 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +11.9 ps (timing-515) | met at 515 ps |
 | Device, fill and AXI4-Lite budgets | 380, 425 and 755 ps | met | met | met |
-| Port-register spread | 5% of the period or 30 ps | 20.8 ps (SS, clock report) | 14.1 ps (SS, clock report) | met (sign-off clocks) |
+| Port-register spread | 5% of the period or 30 ps | 14.1 ps (SS, clock report) | 14.8 ps at SS, 22.3 ps at FF (clock report) | met (sign-off clocks) |
+| SRAM clocks ahead of the register mean (own check) | at least 0 ps at every corner | 46.8 ps (SS), 7.8 ps (FF) at least | 20.1 ps (SS), 4.9 ps (TT), -3.7 ps (FF): fails at FF | the base's tree |
 | Device port 1 pins | west, then the west half of the north edge | west; north, 46 to 96 µm | west edge | north edge, 46 to 96 µm, same order (eco-pin-order) |
-| ECO changes | at most 4% of instances, no logic, clock tree frozen | 442 cells (1.03%) | | 534 cells (1.47%), frozen ports, logic and clock tree pass |
+| ECO changes | at most 4% of instances, no logic, clock tree frozen | 534 cells (1.47%) | | 487 cells (1.31%), frozen ports, logic and clock tree pass |
 | ECO equivalence | proved equal to the frozen RTL | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass |
 | Outline | about 3:2, long sides north and south | 194.616 x 131.220 µm (1.48 to 1) | the same | the same |
-| Utilization | 47% | 45.0% placed, 47.8% routed | 45.0% placed, 46.2% routed | 46.3% |
+| Utilization | 47% | 46.2% routed; 46.3% | 46.7% routed | 46.8% |
 | Pin sides and macro orientation | by interface, stores R0 east and MY west | as specified | as specified (floorplan check) | as specified |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7, nothing above | the same |
+| Signal layers | M1 to M7 | M2 to M7, nothing above | the same | the same |
 | SLVT share | at most 32% of cells | 0% | 0% | 0% |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 1.28% (VDD), 1.27% (VSS) | 1.25% (VDD), 1.25% (VSS) | 1.25% (VDD), 1.25% (VSS) |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.25% (VDD), 1.25% (VSS) | 1.02% (VDD), 1.03% (VSS) | 1.03% |
 | Mesh output rate | one flit a cycle | 1.000 | 1.000 | 1.000 |
 | Device port rate | one line per four cycles | 1.000 | 1.000 | 1.000 |
 | Inject port rate, whole stop | one flit a cycle each, six in all (registered L2) | 1.000, 6.000 | 1.000, 6.000 | 1.000, 6.000 |
 | Hop latency without contention | at most four cycles | three cycles | three cycles (bench run back_to_back) | the same |
-| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 40,835 routed | 26,625 synthesized, 34,341 routed | 34,494 routed |
+| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 34,341 routed | 26,625 synthesized, 35,194 routed | 35,296 routed |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100%, three points excluded with reasons | the same |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | Gate-level bench | every run from random starts | 24 of 24 | 24 of 24 | 24 of 24 |
 | DRC, LVS | pass | pass | pass | pass |
-| Power on the workload | none | 112.5 mW at TT; 112.8 mW | 112.3 mW at TT, 89.0 mW of it the 18 SRAMs | 112.4 mW |
+| Power on the workload | none | 112.3 mW at TT; 112.4 mW | 113.0 mW at TT, 89.0 mW of it the 18 SRAMs | 112.9 mW |
 
 ## Using the repository
 
@@ -156,6 +187,7 @@ ECO's.
 | `make own-checks`, `make eco-checks` | scan shift, reset-X, SLVT, utilization, clock report and routed timing at 515 ps; the ECO's pin order and changed cells |
 | `make handoff` | the hand-off folders of both layouts, after both sign-offs |
 | `make hold-report` | where the hold cells of both layouts are, the port registers' clock and hold, and the `clk` tree's levels |
+| `make clock-stages` | each stage of both clock trees of the routed base, with fan-out, cells and delays, and where the insertion delay goes |
 | `make mutant-equivalence` | the surviving mutants against the frozen RTL in the equivalence checker, outside CI (about 20 minutes) |
 | `make model` | the Murphi protocol models, outside CI (needs Debian's `rumur`) |
 
