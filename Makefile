@@ -81,18 +81,30 @@ $(FLOW)/8_route.odb: $(FLOW)/7_cts.odb flow/global_route.tcl $(LATE_COMMON)
 $(FLOW)/9_detail_route.odb $(FLOW)/9_detail_route.def &: $(FLOW)/8_route.odb flow/detail_route.tcl $(LATE_COMMON)
 	$(call run_stage,detail_route)
 
-# Parasitics of the routed block, extracted as sign-off does, for its hold repair
-%/9_detail_route.spef: %/9_detail_route.def %/9_detail_route.odb flow/extract.tcl $(FLOW_COMMON)
+# Parasitics of the routed block, extracted as sign-off does, for its hold repair,
+# and again after the trim of its hold cells for the repair that follows it
+define extract_stage
 	@echo "flow: extract of $< started"
-	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ FLOW_BUILD=$* $(OPENROAD) -no_splash -exit flow/extract.tcl > $*/logs/extract_routed.log 2>&1 \
-		|| { tail -n 20 $*/logs/extract_routed.log; echo "flow: extract failed, log in $*/logs/extract_routed.log"; exit 1; }
-	@grep '^extract' $*/logs/extract_routed.log
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ FLOW_BUILD=$* $(OPENROAD) -no_splash -exit flow/extract.tcl > $*/logs/extract_$(1).log 2>&1 \
+		|| { tail -n 20 $*/logs/extract_$(1).log; echo "flow: extract failed, log in $*/logs/extract_$(1).log"; exit 1; }
+	@grep '^extract' $*/logs/extract_$(1).log
+endef
 
-$(FLOW)/9_route_hold.odb: $(FLOW)/9_detail_route.odb $(FLOW)/9_detail_route.spef flow/route_hold.tcl $(LATE_COMMON)
+%/9_detail_route.spef: %/9_detail_route.def %/9_detail_route.odb flow/extract.tcl $(FLOW_COMMON)
+	$(call extract_stage,routed)
+
+%/9_route_hold.spef: %/9_route_hold.def %/9_route_hold.odb flow/extract.tcl $(FLOW_COMMON)
+	$(call extract_stage,route_hold)
+
+$(FLOW)/9_route_hold.odb $(FLOW)/9_route_hold.def &: $(FLOW)/9_detail_route.odb $(FLOW)/9_detail_route.spef \
+		flow/route_hold.tcl $(LATE_COMMON)
 	$(call run_stage,route_hold)
 
+$(FLOW)/9_route_mend.odb: $(FLOW)/9_route_hold.odb $(FLOW)/9_route_hold.spef flow/route_mend.tcl $(LATE_COMMON)
+	$(call run_stage,route_mend)
+
 $(FLOW)/10_final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef &: \
-		$(FLOW)/9_route_hold.odb flow/final.tcl $(LATE_COMMON)
+		$(FLOW)/9_route_mend.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final)
 
 # Stream the cells' layouts into the routed design
@@ -269,11 +281,15 @@ $(ECO)/9_detail_route.odb $(ECO)/9_detail_route.def &: $(FLOW)/10_final.odb flow
 	@mkdir -p $(ECO)/logs
 	$(call run_stage,eco,,FLOW_BUILD=$(ECO) ECO_BASE=$(FLOW)/10_final.odb,$(ECO))
 
-$(ECO)/9_route_hold.odb: $(ECO)/9_detail_route.odb $(ECO)/9_detail_route.spef flow/route_hold.tcl $(LATE_COMMON)
+$(ECO)/9_route_hold.odb $(ECO)/9_route_hold.def &: $(ECO)/9_detail_route.odb $(ECO)/9_detail_route.spef \
+		flow/route_hold.tcl $(LATE_COMMON)
 	$(call run_stage,route_hold,,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(ECO))
 
+$(ECO)/9_route_mend.odb: $(ECO)/9_route_hold.odb $(ECO)/9_route_hold.spef flow/route_mend.tcl $(LATE_COMMON)
+	$(call run_stage,route_mend,,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(ECO))
+
 $(ECO)/10_final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: \
-		$(ECO)/9_route_hold.odb flow/final.tcl $(LATE_COMMON)
+		$(ECO)/9_route_mend.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final,,FLOW_BUILD=$(ECO),$(ECO))
 
 $(ECO)/views/joliet_xp_%.lib: $(ECO)/10_final.odb $(ECO)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)

@@ -130,9 +130,13 @@ report_corners "eco before repair"
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_last_gasp -few_cells \
   -setup_margin $setup_margin
-set before [llength [$block getInsts]]
-repair_hold
-puts "repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+# Hold is left to the routed stages, which time the ECO on the parasitics
+# that sign-off extracts. The base's paths sit near the routed margin after
+# its trim, and the global-route estimates read them up to 20 ps worse: at
+# the full margin a hold repair here added 427 cells, most of them trimmed
+# again once routed (run t36). The setup repair above still mends the ends
+# that miss hold on the estimates (run t39: 601 cells added in this stage,
+# 693 changed in the routed ECO).
 report_corners "eco after repair"
 
 # Legalize what repair added or changed

@@ -118,19 +118,33 @@ foreach inst [$block getInsts] {
 say ""
 say [format "hold cells: %d HB* cells, %.1f um2; %d with the repair's buffers named hold*, %.1f um2" \
   $hb_count $hb_area [llength $hold_insts] $hold_area]
-foreach {stage log} {"after the tree" clock_tree "after global routing" global_route "in the ECO" eco \
-    "on the routed block" route_hold} {
+foreach {stage log} {"after the tree" clock_tree "after global routing" global_route \
+    "on the routed block" route_hold "after the trim" route_mend} {
   set file $build_dir/logs/$log.log
   if {![file exists $file]} {
     continue
   }
   set channel [open $file]
-  set found [regexp -line -inline {^repair: (\d+) (?:hold buffers|cells added or resized)} [read $channel]]
+  set text [read $channel]
   close $channel
+  set found [regexp -line -inline {^repair: (\d+) (hold buffers|cells added or resized)} $text]
   if {[llength $found]} {
-    say "hold cells: the repair added [lindex $found 1] $stage (logs/$log.log)"
+    set verb [expr {[lindex $found 2] eq "hold buffers" ? "added" : "added or resized"}]
+    say "hold cells: the repair $verb [lindex $found 1] $stage (logs/$log.log)"
   } else {
     say "hold cells: logs/$log.log gives no count of the repair $stage"
+  }
+  set found [regexp -line -inline {^repair: (\d+) of (\d+) single-load hold cells taken out} $text]
+  if {[llength $found]} {
+    say "hold cells: the trim took out [lindex $found 1] of [lindex $found 2] $stage (logs/$log.log)"
+  } elseif {$log eq "route_hold"} {
+    say "hold cells: logs/$log.log gives no count of the trim $stage"
+  }
+  set found [regexp -line -inline {^repair: (\d+) hold cells sized down} $text]
+  if {[llength $found]} {
+    say "hold cells: [lindex $found 1] sized down $stage (logs/$log.log)"
+  } elseif {$log eq "route_mend"} {
+    say "hold cells: logs/$log.log gives no count of the cells sized down $stage"
   }
 }
 dict for {master count} $cells_by_master {

@@ -127,6 +127,23 @@ set scan_hold_margin 5
 # block hands to the die: repaired to 3 ps, the 1.1 candidate kept 2.8 ps at FF
 # in sign-off (f18), under 1.0's 4.8 ps, and 6 ps cost 45 cells (run t10).
 set route_hold_margin 6
+# Take a repair cell out of the routed block where its path keeps this much
+# hold slack without it at every corner: the routed margin, since the trimmed
+# block is extracted and repaired again (route_mend.tcl). With 3 ps more, the
+# trim took 762 cells where it took 850 at the margin (runs t33 and t34).
+set hold_trim_margin 6
+# A hold cell after a delay cell stays where its load is further than this,
+# in um: two taken from HB1 drivers left 42 and 45 um nets with slews of 335
+# and 370 ps at SS, over the 320 ps limit (run t28)
+set hold_trim_reach 12
+# Size a delay cell down where its path keeps this much hold slack at every
+# corner: the routed margin and 1 ps for the moved pins' access, and per um
+# of its longer net, which is routed again, 0.05 ps (run t33: 3.3 ps on 80 um)
+set hold_resize_margin 7
+set hold_resize_per_um 0.05
+# The input ports' buffer, below the delay cells that hold repair sizes some
+# of them to: 230 of 1,424 on the 1.2 base, most with over 10 ps to spare
+set hold_port_buffer BUFx2_ASAP7_75t_R
 # Repair setup past zero, since extraction and the single-corner sign-off move slack by a few ps
 set setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
