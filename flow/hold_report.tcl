@@ -74,11 +74,21 @@ set cells_by_group [dict create]
 set hold_area 0.0
 set hb_count 0
 set hb_area 0.0
+set macro_only 0
 foreach inst [$block getInsts] {
   if {![is_hold_cell $inst]} {
     continue
   }
   lappend hold_insts $inst
+  # Count the cells whose output drives macro pins alone
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set blocks [llength [lmap load $loads {expr {[[$load getMaster] isBlock] ? $load : [continue]}}]]
+    if {$blocks > 0 && $blocks == [llength $loads]} {
+      incr macro_only
+    }
+  }
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set hold_area [expr {$hold_area + $area}]
@@ -118,6 +128,7 @@ foreach inst [$block getInsts] {
 say ""
 say [format "hold cells: %d HB* cells, %.1f um2; %d with the repair's buffers named hold*, %.1f um2" \
   $hb_count $hb_area [llength $hold_insts] $hold_area]
+say "hold cells: $macro_only drive macro pins alone"
 foreach {stage log} {"after the tree" clock_tree "after global routing" global_route \
     "on the routed block" route_hold "after the trim" route_mend} {
   set file $build_dir/logs/$log.log
