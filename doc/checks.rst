@@ -353,7 +353,16 @@ apart. The macro lead is 20.1 to 63.0 ps at SS and 4.9 to 45.4 ps at TT, but
 -3.7 to 35.9 ps at FF, so the check fails at FF: the top row of ``u_store0``,
 in the far corner from the ``clk`` pin, lags the register mean by 3.7 ps.
 This failure stays in as a listed miss (README, open items); the trials that
-looked for the lead are runs t19 to t27 of *Joliet-XP runs*.
+looked for the lead are runs t19 to t27 of *Joliet-XP runs*, and t40 mirrored
+the top row of macros, which gave the lead at FF but spread the registers
+over 24 ps at SS.
+
+On the base of release 1.2.1 (run r10, commit 5d0b765, checked in run f34),
+which keeps 1.2's trees, the ``clk`` registers spread from 209.0 to 225.5 ps
+at SS around a mean of 215.8 ps, 15.4 ps across the port registers (22.5 ps
+at FF), and the trees' means are 1.3 ps apart. The macro lead is 20.3 to
+63.0 ps at SS, 5.0 to 45.4 ps at TT and -3.6 to 35.9 ps at FF, so the check
+still fails at FF, on the same top row of ``u_store0``.
 
 The port budgets count from the mean arrival of each clock's registers. A
 port register that is clocked ``d`` after the mean loses ``d`` of hold slack

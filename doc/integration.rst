@@ -10,14 +10,35 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.2 runs are f30 (base) and f31 (ECO), made by ``make signoff`` on the
-release commit ``5d1b346``. Release 1.1 was signed off in runs f24 and
-f25 on commit ``de1da9e``, and release 1.0 in runs f14 and f15 on commit
-``faff017``; ``make signoff`` on either commit rebuilds it.
+release 1.2.1 runs are f34 (base) and f35 (ECO), made by ``make signoff`` on
+the release commit ``8d395f9``. Release 1.2 was signed off in runs f30 and
+f31 on commit ``5d1b346``, release 1.1 in runs f24 and f25 on commit
+``de1da9e``, and release 1.0 in runs f14 and f15 on commit ``faff017``;
+``make signoff`` on any of these commits rebuilds it.
 
 
-Changes since release 1.1
+Changes since release 1.2
 =========================
+
+Release 1.2.1 has the RTL, the ports, the outline, the pin places, the
+constraints and the clock trees of release 1.2. Only the hold cells changed:
+
+* The routed block takes out the hold cells that it no longer needs and
+  repairs hold again on a second extraction: 1,778 delay cells in the base,
+  where 1.2 had 2,354, and 1,794 in the ECO (1.2: 2,475). The block keeps
+  6.0 ps of hold at FF in the base (1.2: 5.8 ps) and 6.1 ps in the ECO (1.2:
+  6.2 ps), the same reserve for the top.
+* The insertion delays, the clock pins' loads and the SRAM clocks' lead are
+  those of 1.2 within 0.4 ps (see "Clocks"). Nothing changes for the top's
+  clock tree.
+* The ECO revision keeps 17.9 ps of setup at the 515 ps budgets (1.2:
+  11.9 ps), and the base 14.5 ps at 515 ps (1.2: 11.9 ps).
+* The timing models, abstract, netlist, DEF and SPEF are new, and the scan
+  chains keep their order. Replace all of them together.
+
+
+Changes in release 1.2, since release 1.1
+=========================================
 
 Release 1.2 has the RTL, the ports, the outline, the pin places and the
 constraints of releases 1.0 and 1.1. Only the clock trees changed, and with
@@ -125,8 +146,8 @@ sits and in the mesh budgets they are signed off at.
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
    * - Sign-off
-     - f30
-     - f31
+     - f34
+     - f35
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -171,8 +192,8 @@ block's constraints declare both at their pins with no latency and no skew
 between them, and time the paths between them as ordinary paths, with 28 ps of
 setup and 8 ps of hold uncertainty. Deliver the two rising edges to the pins of
 each stop within the margins below. They are the worst slacks of the paths
-between the two clocks in mode ``func``, as the hand-off read-backs of runs f30
-and f31 timed them, the smaller of the two revisions at each corner. Setup on
+between the two clocks in mode ``func``, as the hand-off read-backs of runs f34
+and f35 timed them, the smaller of the two revisions at each corner. Setup on
 these paths has over 160 ps to spare, so hold binds.
 
 .. list-table::
@@ -183,14 +204,14 @@ these paths has over 160 ps to spare, so hold binds.
      - ``axi_clk`` may arrive later than ``clk`` by
      - ``axi_clk`` may arrive earlier than ``clk`` by
    * - SS
-     - 49.9 ps
-     - 48.0 ps
+     - 48.8 ps
+     - 47.2 ps
    * - TT
-     - 21.7 ps
-     - 32.7 ps
+     - 21.8 ps
+     - 32.2 ps
    * - FF
-     - 9.1 ps
-     - 22.9 ps
+     - 9.2 ps
+     - 22.5 ps
 
 These margins come on top of the 8 ps of hold uncertainty that the block
 already allows. Keep the skew between the pins within 8 ps and the margins stay
@@ -198,8 +219,8 @@ unused.
 
 Each pin drives one clock tree. The top balances the 64 stops against the mean
 arrival at each tree's registers, measured from the pin (clock report of run
-f30, *Joliet-XP own checks*, section "Clock report"). Release 1.1's figures
-stand beside them.
+f34, *Joliet-XP own checks*, section "Clock report"). Release 1.1's figures
+stand beside them; release 1.2's (f30) are within 0.4 ps of these.
 
 .. list-table:: Insertion delay, pin to registers
    :header-rows: 1
@@ -210,22 +231,22 @@ stand beside them.
      - ``axi_clk``, mean (least to most)
      - SRAM clocks, mean
    * - SS
-     - 215.7 ps (208.6 to 225.1); 1.1: 289.1
-     - 214.7 ps (211.0 to 218.7); 1.1: 293.7
+     - 215.8 ps (209.0 to 225.5); 1.1: 289.1
+     - 214.6 ps (210.8 to 218.5); 1.1: 293.7
      - 174.3 ps; 1.1: 219.7
    * - TT
-     - 158.2 ps (147.8 to 169.2); 1.1: 218.3
-     - 157.9 ps (154.7 to 160.7); 1.1: 211.5
+     - 158.2 ps (147.8 to 169.5); 1.1: 218.3
+     - 157.8 ps (154.6 to 160.6); 1.1: 211.5
      - 133.2 ps; 1.1: 173.6
    * - FF
-     - 126.4 ps (113.6 to 138.7); 1.1: 178.6
-     - 125.0 ps (122.1 to 127.3); 1.1: 164.3
+     - 126.4 ps (113.6 to 138.9); 1.1: 178.6
+     - 124.9 ps (122.0 to 127.2); 1.1: 164.3
      - 110.4 ps; 1.1: 148.8
 
 The SRAM clocks run through clock gates on a branch of their own, which starts
-at the pin beside the register tree's roots. They arrive 20.1 to 63.0 ps ahead
-of the registers' mean at SS and 4.9 to 45.4 ps at TT. At FF they range from
-35.9 ps ahead to 3.7 ps behind: the top row of ``u_store0``, in the block's far
+at the pin beside the register tree's roots. They arrive 20.3 to 63.0 ps ahead
+of the registers' mean at SS and 5.0 to 45.4 ps at TT. At FF they range from
+35.9 ps ahead to 3.6 ps behind: the top row of ``u_store0``, in the block's far
 corner from the ``clk`` pin, has some 230 µm of wire on its branch, which
 speeds up less from SS to FF than the register tree does. The block repairs
 the macros' hold itself, so nothing is needed from the top. The SRAM clocks are
@@ -270,9 +291,9 @@ insertion delay at SS as below (``runs/clock/``):
      -
 
 All but 484 registers are behind a clock gate; those have a level buffer in
-the gates' place. The pins load the top's clock net with 14.16 fF (``clk``)
-and 0.73 fF (``axi_clk``) at SS, 15.04 and 0.76 fF at TT, and 16.41 and
-0.80 fF at FF (the base's timing models of run f30); release 1.1 loaded 7.50
+the gates' place. The pins load the top's clock net with 14.18 fF (``clk``)
+and 0.73 fF (``axi_clk``) at SS, 15.06 and 0.76 fF at TT, and 16.43 and
+0.80 fF at FF (the base's timing models of run f34); release 1.1 loaded 7.50
 and 5.76 fF at SS. The ``clk`` pin drives nine buffers in a row beside it, the
 tree's seven roots and the two SRAM roots, and the ``axi_clk`` pin one delay
 buffer.
@@ -360,13 +381,13 @@ block. Connect the top's bumps or its M9 grid to them. M8 and M9 carry no
 signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
-draws 113.0 mW at TT, 89.0 mW of it in the 18 SRAMs and 4.40 mW in the clock
-network (run f30), and the ECO revision 112.9 mW (run f31); release 1.1 drew
-112.3 mW, 3.96 mW of it in the clock network. Its own static drop, fed from
-its pins, is 1.02% of the supply on VDD (7.1 mV) and 1.03% on VSS (7.2 mV)
-(run f30). The 3% limit covers the whole path from the bump, and the
-block's drop and the top's drop add, so the top's grid has the remaining 1.7%
-to the block's pins.
+draws 112.6 mW at TT, 89.0 mW of it in the 18 SRAMs and 4.40 mW in the clock
+network (run f34), and the ECO revision 112.6 mW as well (run f35); release
+1.2 drew 113.0 mW and release 1.1 112.3 mW, 3.96 mW of it in the clock
+network. Its own static drop, fed from its pins, is 0.99% of the supply on
+VDD (6.9 mV) and 1.00% on VSS (7.0 mV) (run f34). The 3% limit covers the
+whole path from the bump, and the block's drop and the top's drop add, so the
+top's grid has the remaining 2.0% to the block's pins.
 
 The SRAM figures rest on a timing and power view of the macro that is typical
 only, with a 3 mW allowance per macro from the limits, so they are estimates.
@@ -391,6 +412,7 @@ Open items
   equivalence"). Two of them touch the reset of device link 0's state and show
   only with ``axi_clk`` as fast as ``clk`` or not at all in simulation, and the
   other two only make gated registers load their own value.
-* The ``clk`` tree's insertion delay is 289 ps at SS, and a shorter tree is
-  left for a later release (see "Clocks").
+* At FF the latest SRAM clock pin lags the ``clk`` register mean by 3.6 ps
+  (see "Clocks"); the block meets the macros' hold itself.
+* The clock network draws 4.40 mW at TT, 0.44 mW more than in release 1.1.
 * The SRAM power and timing rest on a typical-only view.

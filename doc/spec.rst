@@ -640,6 +640,27 @@ extraction reads hold at FF about 2 ps better. On the routed block, setup is
 repaired at the ECO's 515 ps mesh budget between two passes of hold repair,
 since the ECO may not change logic (run t18).
 
+The repairs before routing pad each path for the estimates' error, and a cell
+on a path shared by several slots is padded for the latest of them, so the
+routed block takes out the cells it no longer needs (runs t28 to t39):
+
+#. Ahead of its repairs, the routed stage (``flow/route_hold.tcl``) takes out
+   each repair cell that drives one pin where its output keeps more hold
+   slack, at SS and FF and on both edges, than its own delay plus the routed
+   margin of 6 ps. All figures are read before any change, since a rewired
+   net's extracted parasitics no longer hold, and each cell taken out is
+   charged to the repair cells up and down its paths. A cell after a delay
+   cell stays where its load lies more than 12 µm away, to keep the slew.
+#. The next stage (``flow/route_mend.tcl``) extracts the block again, repairs
+   hold to the routed margin on those parasitics, and steps each delay cell
+   down the list of delay cells, and each port buffer that the repair had made
+   a delay cell back to ``BUFx2``, while the driver of its input keeps the
+   margin plus 1 ps, and 0.05 ps for each µm of the cell's longer net, which
+   is routed again.
+
+On the release 1.2.1 base this took out 1,014 cells and sized 510 down,
+leaving 1,778 delay cells where release 1.2 had 2,354 (run f32).
+
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
 Every buffer slot, output register, store stage, fill stage and register group
@@ -1139,14 +1160,17 @@ The script works in these steps:
    every other cell locked. The long wire then runs inside the block, where
    repair can buffer it.
 #. Route the moved nets globally, so that their hold is timed on their new
-   wires. Then repair slew and capacitance, setup at 515 ps with the base's
-   10 ps margin on the failing paths alone (no pin swaps, no cloning), and
-   hold with the base's margins at the ends that miss them. Legalize what
-   changed, with every other cell locked.
+   wires. Then repair slew and capacitance, and setup at 515 ps with the
+   base's 10 ps margin on the failing paths alone (no pin swaps, no cloning);
+   that repair also mends the ends that miss hold on the global-route
+   estimates. Hold is otherwise left to the routed stages, since the base's
+   paths sit near the routed margin and the estimates read them up to 20 ps
+   worse (runs t36 to t39). Legalize what changed, with every other cell
+   locked.
 #. Destroy the wires of every net that has a moved pin or a changed cell,
    route them again (incremental global routing, then detailed routing), fill,
-   and save the routed database. The routed hold repair, the final stage, the
-   GDS and the views follow as for the base.
+   and save the routed database. The routed hold repair and trim, the repair
+   after it, the final stage, the GDS and the views follow as for the base.
 
 The sign-off of the ECO is ``signoff/joliet_xp_eco.toml``. It includes
 ``signoff/joliet_xp_eco.limits.toml``, whose mesh budgets of 515 ps bind ahead

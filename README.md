@@ -16,45 +16,65 @@ fill-bus pins on all four edges.
 
 ## Status
 
-This is release 1.2, at commit `5d1b346`. It has the RTL of release
-1.0, frozen at commit `ec502b7`, and the outline of 194.616 x 131.220 µm that
-the locked limits hold (`die_area_um2` at most 25,538 µm²). Release 1.2
-replaces the layout tool's `clk` tree by one that `flow/clock_tree.tcl` builds
-from the data flow: leaves under each clock gate, each gate sized and placed
-among its leaves, five gates to a branch buffer, and seven roots at the pin,
-balanced level by level on the global routes. The base's `clk` tree now
-reaches the registers 215.7 ps after the pin at SS, where 1.1 took 289.1 ps.
-Two layouts are built from this repository: the base block (run r09), and the
-late ECO on it (run e07), which moves device port 1 to the north edge and
-raises the mesh budgets to 515 ps. `make signoff` from a clean checkout with
-an empty HOME rebuilt both, and the sign-off command with its release bars
-gave SIGNOFF PASS for the base (run f30) and for the ECO (run f31), with the
-figures that the record runs f28 and f29 wrote to `runs/signoff.csv`. The ECO
-checks and the hand-off passed with them; of the own checks, the clock report
-failed at FF (below). The clones had no lock folder beside them, so their
-lock check was not applicable; `signoff lock` in the checkout gives LOCK
-PASS. Every figure below comes from f28 to f31 (*Joliet-XP runs*,
-`runs/runs.rst`) and from `make clock-stages` and `make hold-report` on the
-same layouts, and later commits change documents only.
+This is release 1.2.1, at commit `8d395f9`. It has the RTL of release 1.0,
+frozen at commit `ec502b7`, and the outline of 194.616 x 131.220 µm that the
+locked limits hold (`die_area_um2` at most 25,538 µm²). Release 1.2 replaced
+the layout tool's `clk` tree by one that `flow/clock_tree.tcl` builds from the
+data flow: leaves under each clock gate, each gate sized and placed among its
+leaves, five gates to a branch buffer, and seven roots at the pin, balanced
+level by level on the global routes. The base's `clk` tree reaches the
+registers 215.8 ps after the pin at SS, where 1.1 took 289.1 ps. Release 1.2.1
+keeps that tree and takes out the hold cells that the routed block no longer
+needs: the routed stage trims them on the parasitics that sign-off extracts,
+and a stage after it (`flow/route_mend.tcl`) extracts the block again,
+repairs hold to the routed margin and sizes the delay cells down. Two layouts
+are built from this repository: the base block (run r10), and the late ECO on
+it (run e08), which moves device port 1 to the north edge and raises the mesh
+budgets to 515 ps. `make signoff` from a clean checkout with an empty HOME
+rebuilt both, and the sign-off command with its release bars gave SIGNOFF
+PASS for the base (run f34) and for the ECO (run f35), with the figures that
+the record runs f32 and f33 wrote to `runs/signoff.csv`. The ECO checks and
+the hand-off passed with them; of the own checks, the clock report failed at
+FF (below). The clones had no lock folder beside them, so their lock check
+was not applicable; `signoff lock` in the checkout gives LOCK PASS. Every
+figure below comes from f32 to f35 (*Joliet-XP runs*, `runs/runs.rst`) and
+from `make clock-stages` and `make hold-report` on the same layouts. Later
+commits change documents only, and the hold report, which now also counts
+the hold cells that drive macro pins alone (`runs/hold/`).
 
-Release 1.1 is commit `de1da9e` (runs f22 to f25), and release 1.0 is commit
-`faff017` (runs f14 to f17). To rebuild either, check out its commit and run
-`make signoff`.
+Release 1.2 is commit `5d1b346` (runs f28 to f31), release 1.1 is commit
+`de1da9e` (runs f22 to f25), and release 1.0 is commit `faff017` (runs f14
+to f17). To rebuild any of them, check out its commit and run `make signoff`.
 
 The hand-off folders are `build/handoff/base` and `build/handoff/eco`, each
-with a manifest (section "Hand-off views" below), and the manifests of f30
-and f31 are in `runs/handoff/`. How to build the block into the die, and what
-changed for the integrator since 1.1, is in
+with a manifest (section "Hand-off views" below), and the manifests of f34
+and f35 are in `runs/handoff/`. How to build the block into the die, and what
+changed for the integrator since 1.2, is in
 [doc/integration.rst](doc/integration.rst).
 
-Closed since release 1.1:
+Closed since release 1.2:
+
+* The hold cells. The base has 1,778 delay cells (`HB*`) in 115.8 µm², where
+  1.2 had 2,354 and 1.1 had 1,923 in 128.9 µm², and the ECO 1,794 in
+  116.4 µm² (1.2: 2,475; 1.1: 1,888 in 127 µm²). The routed stage takes out
+  each repair cell that drives one pin where its path keeps more hold slack
+  than its delay plus the routed margin, judged on figures read before any
+  change; `flow/route_mend.tcl` then repairs hold on a new extraction and
+  sizes the delay cells down, and the port buffers that the repair had made
+  delay cells back to `BUFx2`, where the margin holds. The ECO leaves hold to
+  these routed stages. Sign-off's hold stays at +6.0 and +6.1 ps at FF, and
+  setup at 515 ps gained 6.0 ps in the ECO (runs t28 to t39, f32 and f33).
+* The hold cells that drive macro pins only fell from 361 to 149 (1.1: 65).
+
+Closed in release 1.2, since 1.1:
 
 * A clock report of its own. `make clock-stages` gives each stage of both
   trees, from the pin to the registers, with its fan-out, cells and delays,
-  and where the mean insertion delay goes; the reports of the 1.1 and 1.2
-  bases are in `runs/clock/`. On 1.1 it showed 143 ps of the 289 ps in four to
-  seven buffer levels above the gates, eight buffers there driving a single
-  load, and 85 of the 96 gates driving a single root buffer.
+  and where the mean insertion delay goes; the reports of the 1.1, 1.2 and
+  1.2.1 bases are in `runs/clock/`, and the hold reports in `runs/hold/`. On
+  1.1 it showed 143 ps of the 289 ps in four to seven buffer levels above the
+  gates, eight buffers there driving a single load, and 85 of the 96 gates
+  driving a single root buffer.
 * The tree. Above the gates no `clk` buffer drives a single load. Each gate
   is sized for its leaves (`ICGx1` to `ICGx8DC`), stands at their centre and
   drives them directly. The tree is balanced on the global routes, priced by
@@ -64,54 +84,77 @@ Closed since release 1.1:
 * The routed hold margin's reason now rests on this project's own runs, and
   the hold report has the project's style.
 
-| Figure | 1.1 base (f24) | 1.2 base (f30) | 1.1 ECO (f25) | 1.2 ECO (f31) |
-|---|---|---|---|---|
-| `clk` insertion at SS, least to most | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 | the base's | 215.8 ps |
-| `clk` insertion at TT, least to most | 218.3 ps, 210.2 to 226.3 | 158.2 ps, 147.8 to 169.2 | the base's | the base's |
-| `clk` insertion at FF, least to most | 178.6 ps, 169.9 to 188.5 | 126.4 ps, 113.6 to 138.7 | the base's | 126.4 ps |
-| `axi_clk` insertion at SS, TT, FF | 293.7, 211.5, 164.3 ps | 214.7, 157.9, 125.0 ps | the base's | the base's |
-| `axi_clk` spread at SS, TT, FF | 2.8, 4.6, 4.9 ps | 7.7, 6.0, 5.2 ps | | |
-| `clk` buffer levels above and below the gates | 3 to 7 above (4 for 7,699 registers), 0 to 3 below | 2 above (root, branch), 1 below (leaf); 4 and none for the 484 ungated registers | | |
-| Clock buffers, their area | 599, 153.9 µm² | 520, 162.8 µm² | | |
-| Clock gates, their area | 135, 51.2 µm² | 135, 87.1 µm² | | |
-| Clock wire, routed | 23,991 µm | 24,651 µm | | |
-| Clock network power, workload power at TT | 3.96 mW, 112.3 mW | 4.40 mW, 113.0 mW | 3.96 mW, 112.4 mW | 4.40 mW, 112.9 mW |
-| SRAM clocks' lead on the register mean, SS and FF | 46.8 to 100.2 ps, 7.8 to 59.9 ps | 20.1 to 63.0 ps, -3.7 to 35.9 ps | | |
-| Hold delay cells (HB*), area | 1,923, 129 µm² | 2,354, 158 µm² | 1,888, 127 µm² | 2,475, 166 µm² |
-| Hold cells that drive macro pins only | 65 | 361 | | |
-| Flit inputs' worst hold at FF (hold report) | +6.4 ps | +7.3 ps | +6.7 ps | +7.2 ps |
-| Routed cells | 34,341 | 35,194 | 34,494 | 35,296 |
-| Standard-cell area | 6,046 µm² | 6,173 µm² | 6,059 µm² | 6,179 µm² |
-| Routed utilization (target 47%) | 46.2% | 46.7% | 46.3% | 46.8% |
-| Setup at SS | +56.2 ps (425 ps), +8.2 ps at 515 ps (timing-515) | +53.3 ps (425 ps), +11.9 ps at 515 ps (timing-515) | +8.3 ps (515 ps) | +11.9 ps (515 ps) |
-| Hold at SS, FF | +16.6, +6.1 ps | +17.8, +5.8 ps | +15.6, +6.1 ps | +15.4, +6.2 ps |
-| ECO changes | | | 534 of 36,375 (1.47%) | 487 of 37,228 (1.31%) |
+Base block, before and after (1.1 from f24, 1.2 from f30, 1.2.1 from f34 and
+the reports on r10):
+
+| Figure | 1.1 base (f24) | 1.2 base (f30) | 1.2.1 base (f34) |
+|---|---|---|---|
+| `clk` insertion at SS, least to most | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 | 215.8 ps, 209.0 to 225.5 |
+| `clk` insertion at TT, least to most | 218.3 ps, 210.2 to 226.3 | 158.2 ps, 147.8 to 169.2 | 158.2 ps, 147.8 to 169.5 |
+| `clk` insertion at FF, least to most | 178.6 ps, 169.9 to 188.5 | 126.4 ps, 113.6 to 138.7 | 126.4 ps, 113.6 to 138.9 |
+| `axi_clk` insertion at SS, TT, FF | 293.7, 211.5, 164.3 ps | 214.7, 157.9, 125.0 ps | 214.6, 157.8, 124.9 ps |
+| `axi_clk` spread at SS, TT, FF | 2.8, 4.6, 4.9 ps | 7.7, 6.0, 5.2 ps | 7.7, 6.0, 5.2 ps |
+| `clk` buffer levels above and below the gates | 3 to 7 above (4 for 7,699 registers), 0 to 3 below | 2 above (root, branch), 1 below (leaf); 4 and none for the 484 ungated registers | the same |
+| Clock buffers, their area | 599, 153.9 µm² | 520, 162.8 µm² | the same |
+| Clock gates, their area | 135, 51.2 µm² | 135, 87.1 µm² | the same |
+| Clock wire, routed | 23,991 µm | 24,651 µm | 24,651 µm |
+| Clock network power, workload power at TT | 3.96 mW, 112.3 mW | 4.40 mW, 113.0 mW | 4.40 mW, 112.6 mW |
+| SRAM clocks' lead on the register mean, SS and FF | 46.8 to 100.2 ps, 7.8 to 59.9 ps | 20.1 to 63.0 ps, -3.7 to 35.9 ps | 20.3 to 63.0 ps, -3.6 to 35.9 ps |
+| Hold delay cells (HB*), area | 1,923, 129 µm² | 2,354, 158 µm² | 1,778, 116 µm² |
+| The same with the repair's buffers | 2,189, 152 µm² | 3,148, 225 µm² | 2,054, 139 µm² |
+| Hold cells that drive macro pins only | 65 | 361 | 149 |
+| Flit inputs' worst hold at FF (hold report) | +6.4 ps | +7.3 ps | +7.0 ps |
+| Routed cells | 34,341 | 35,194 | 34,199 |
+| Standard-cell area | 6,046 µm² | 6,173 µm² | 6,095 µm² |
+| Routed utilization (target 47%) | 46.2% | 46.7% | 46.4% |
+| Setup at SS | +56.2 ps (425 ps), +8.2 ps at 515 ps (timing-515) | +53.3 ps (425 ps), +11.9 ps at 515 ps (timing-515) | +52.3 ps (425 ps), +14.5 ps at 515 ps (timing-515) |
+| Hold at SS, FF | +16.6, +6.1 ps | +17.8, +5.8 ps | +16.6, +6.0 ps |
+
+ECO, before and after (the clock trees are the base's):
+
+| Figure | 1.1 ECO (f25) | 1.2 ECO (f31) | 1.2.1 ECO (f35) |
+|---|---|---|---|
+| `clk` insertion at SS, FF | the base's | 215.8, 126.4 ps | the base's |
+| Clock network power, workload power at TT | 3.96 mW, 112.4 mW | 4.40 mW, 112.9 mW | 4.40 mW, 112.6 mW |
+| Hold delay cells (HB*), area | 1,888, 127 µm² | 2,475, 166 µm² | 1,794, 116 µm² |
+| Hold cells that drive macro pins only | | | 161 |
+| Flit inputs' worst hold at FF (hold report) | +6.7 ps | +7.2 ps | +6.8 ps |
+| Routed cells | 34,494 | 35,296 | 34,401 |
+| Standard-cell area | 6,059 µm² | 6,179 µm² | 6,111 µm² |
+| Routed utilization (target 47%) | 46.3% | 46.8% | 46.5% |
+| Setup at SS | +8.3 ps (515 ps) | +11.9 ps (515 ps) | +17.9 ps (515 ps) |
+| Hold at SS, FF | +15.6, +6.1 ps | +15.4, +6.2 ps | +12.2, +6.1 ps |
+| ECO changes | 534 of 36,375 (1.47%) | 487 of 37,228 (1.31%) | 693 of 36,233 (1.91%) |
 
 The clock network power is the sign-off's clock group (clock buffers, gates
-and nets) on the workload at TT. It rose by 0.44 mW: the gates now drive
-their leaves, and in the leaves the `BUFx16f` draws more than 1.1's `BUFx12f`
-and `BUFx8`.
+and nets) on the workload at TT. It rose by 0.44 mW in 1.2: the gates now
+drive their leaves, and in the leaves the `BUFx16f` draws more than 1.1's
+`BUFx12f` and `BUFx8`. 1.2.1 leaves the tree as it was.
 
 Open items:
 
 * The clock report fails at FF: the latest SRAM clock pin, in the top row of
-  `u_store0` in the die's far corner from the pin, arrives 3.7 ps after the
+  `u_store0` in the die's far corner from the pin, arrives 3.6 ps after the
   register mean at FF, where the check asks for no lag (*Joliet-XP own
-  checks*, "Clock report"). It leads by 20.1 ps at SS. The other ten own
+  checks*, "Clock report"). It leads by 20.3 ps at SS. The other ten own
   checks pass. That macro branch has about 230 µm of wire from the pin, so
   it speeds up less from SS to FF than the balanced register tree, whose near
-  groups are slowed by cells. The hold of the macros is met at every corner,
-  with 361 hold cells that drive macro pins only (1.1 had 65). The trials after t18 looked for the lead and
-  found none that kept the register mean near 220 ps (*Joliet-XP runs*, t19
-  to t27); keeping the macros ahead at FF would hold the mean near 228 ps.
-* The hold cells rose to 2,354 in the base (1.1: 1,923), where the target was
-  no rise. The far register groups, which set the tree's target, are port
-  registers clocked up to 12.3 ps after the mean at FF, and the port budgets
-  count from the mean.
-* The clock network's power rose by 0.44 mW (above), where the target was a
-  fall.
-* The `clk` registers spread 16.5 ps at SS in the base (208.6 to 225.1),
-  within 20 ps, and 25.1 ps at FF.
+  groups are slowed by cells, and the top row's clock pins sit 33 µm above
+  the nearest row for their gates. The trials after t18 looked for the lead
+  and found none that kept the register mean near 220 ps (*Joliet-XP runs*,
+  t19 to t27); keeping the macros ahead at FF would hold the mean near
+  228 ps. Mirroring the top row (MX), so that its pins face its gates, would
+  depart from the specification's macro orientations. The macros' hold is met
+  at every corner, with 149 hold cells that drive macro pins only (1.1: 65).
+* The clock network's power is 0.44 mW above 1.1's (above), where the target
+  was a fall. The leaves would have to draw less, and `BUFx12f` leaves spread
+  the registers over 22.6 ps at SS (run t27), past the 20 ps that the tree
+  keeps.
+* The `clk` registers spread 16.5 ps at SS in the base (209.0 to 225.5),
+  within 20 ps, and 25.3 ps at FF. The far register groups, which set the
+  tree's target, are port registers clocked up to 12.3 ps after the mean at
+  FF, and the port budgets count from the mean; their inputs keep most of the
+  hold cells.
 * `axi_clk` keeps a chain of six `BUFx2` delay buffers ahead of its root,
   after its tree took the levels of the `clk` tree: its 80 registers sit 20
   to 45 µm from its pin. With them, eight `axi_clk` buffers drive a single
@@ -137,42 +180,42 @@ run f01).
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and 28/8 ps of uncertainty, and
-hold is also checked at FF. The 1.2 columns come from run f30 on the routed
-run r09 and from run f31 on the ECO e07, and the 1.1 column from runs f24 and
+hold is also checked at FF. The 1.2.1 columns come from run f34 on the routed
+run r10 and from run f35 on the ECO e08, and the 1.1 column from runs f24 and
 f25 (*Joliet-XP runs*, in `runs/runs.rst`), with the project's own checks on
 the same databases. Where the 1.1 column gives two figures, the second is the
-ECO's.
+ECO's. Release 1.2's figures are in the tables of the section above.
 
-| Target | Specification | 1.1 (f24, f25) | 1.2 base (f30) | 1.2 ECO (f31) |
+| Target | Specification | 1.1 (f24, f25) | 1.2.1 base (f34) | 1.2.1 ECO (f35) |
 |---|---|---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +56.2 ps; +8.3 ps at 515 ps | setup +53.3 ps | setup +11.9 ps (at 515 ps) |
-| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk`, tree means 1.0 ps apart at SS (clock report) | timed with `clk` |
-| `clk` insertion delay (issue target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 (16.5 ps) | 215.8 ps |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +56.2 ps; +8.3 ps at 515 ps | setup +52.3 ps | setup +17.9 ps (at 515 ps) |
+| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk`, tree means 1.3 ps apart at SS (clock report) | timed with `clk` |
+| `clk` insertion delay (issue target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 215.8 ps, 209.0 to 225.5 (16.5 ps) | the base's tree |
 | Scan shift | 100 MHz, mode `shift` | setup +5.52 ns | setup +5.50 ns | setup +5.50 ns |
-| Hold | no violation at SS and FF | +16.6 and +6.1 ps; +15.6 and +6.1 ps | +17.8 ps (SS), +5.8 ps (FF) | +15.4 ps (SS), +6.2 ps (FF) |
-| Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +8.2 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +11.9 ps (timing-515) | met at 515 ps |
+| Hold | no violation at SS and FF | +16.6 and +6.1 ps; +15.6 and +6.1 ps | +16.6 ps (SS), +6.0 ps (FF) | +12.2 ps (SS), +6.1 ps (FF) |
+| Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +8.2 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +14.5 ps (timing-515) | met at 515 ps |
 | Device, fill and AXI4-Lite budgets | 380, 425 and 755 ps | met | met | met |
-| Port-register spread | 5% of the period or 30 ps | 14.1 ps (SS, clock report) | 14.8 ps at SS, 22.3 ps at FF (clock report) | met (sign-off clocks) |
-| SRAM clocks ahead of the register mean (own check) | at least 0 ps at every corner | 46.8 ps (SS), 7.8 ps (FF) at least | 20.1 ps (SS), 4.9 ps (TT), -3.7 ps (FF): fails at FF | the base's tree |
+| Port-register spread | 5% of the period or 30 ps | 14.1 ps (SS, clock report) | 15.4 ps at SS, 22.5 ps at FF (clock report) | met (sign-off clocks) |
+| SRAM clocks ahead of the register mean (own check) | at least 0 ps at every corner | 46.8 ps (SS), 7.8 ps (FF) at least | 20.3 ps (SS), 5.0 ps (TT), -3.6 ps (FF): fails at FF | the base's tree |
 | Device port 1 pins | west, then the west half of the north edge | west; north, 46 to 96 µm | west edge | north edge, 46 to 96 µm, same order (eco-pin-order) |
-| ECO changes | at most 4% of instances, no logic, clock tree frozen | 534 cells (1.47%) | | 487 cells (1.31%), frozen ports, logic and clock tree pass |
+| ECO changes | at most 4% of instances, no logic, clock tree frozen | 534 cells (1.47%) | | 693 cells (1.91%), frozen ports, logic and clock tree pass |
 | ECO equivalence | proved equal to the frozen RTL | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass |
 | Outline | about 3:2, long sides north and south | 194.616 x 131.220 µm (1.48 to 1) | the same | the same |
-| Utilization | 47% | 46.2% routed; 46.3% | 46.7% routed | 46.8% |
+| Utilization | 47% | 46.2% routed; 46.3% | 46.4% routed | 46.5% |
 | Pin sides and macro orientation | by interface, stores R0 east and MY west | as specified | as specified (floorplan check) | as specified |
 | Signal layers | M1 to M7 | M2 to M7, nothing above | the same | the same |
 | SLVT share | at most 32% of cells | 0% | 0% | 0% |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 1.25% (VDD), 1.25% (VSS) | 1.02% (VDD), 1.03% (VSS) | 1.03% |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.25% (VDD), 1.25% (VSS) | 0.99% (VDD), 1.00% (VSS) | 0.99% (VDD), 1.00% (VSS) |
 | Mesh output rate | one flit a cycle | 1.000 | 1.000 | 1.000 |
 | Device port rate | one line per four cycles | 1.000 | 1.000 | 1.000 |
 | Inject port rate, whole stop | one flit a cycle each, six in all (registered L2) | 1.000, 6.000 | 1.000, 6.000 | 1.000, 6.000 |
 | Hop latency without contention | at most four cycles | three cycles | three cycles (bench run back_to_back) | the same |
-| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 34,341 routed | 26,625 synthesized, 35,194 routed | 35,296 routed |
+| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 34,341 routed | 26,625 synthesized, 34,199 routed | 34,401 routed |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100%, three points excluded with reasons | the same |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | Gate-level bench | every run from random starts | 24 of 24 | 24 of 24 | 24 of 24 |
 | DRC, LVS | pass | pass | pass | pass |
-| Power on the workload | none | 112.3 mW at TT; 112.4 mW | 113.0 mW at TT, 89.0 mW of it the 18 SRAMs | 112.9 mW |
+| Power on the workload | none | 112.3 mW at TT; 112.4 mW | 112.6 mW at TT, 89.0 mW of it the 18 SRAMs | 112.6 mW |
 
 ## Using the repository
 
