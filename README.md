@@ -190,7 +190,7 @@ ECO's. Release 1.2's figures are in the tables of the section above.
 |---|---|---|---|---|
 | Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +56.2 ps; +8.3 ps at 515 ps | setup +52.3 ps | setup +17.9 ps (at 515 ps) |
 | Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk`, tree means 1.3 ps apart at SS (clock report) | timed with `clk` |
-| `clk` insertion delay (issue target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 215.8 ps, 209.0 to 225.5 (16.5 ps) | the base's tree |
+| `clk` insertion delay (release 1.2 target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 215.8 ps, 209.0 to 225.5 (16.5 ps) | the base's tree |
 | Scan shift | 100 MHz, mode `shift` | setup +5.52 ns | setup +5.50 ns | setup +5.50 ns |
 | Hold | no violation at SS and FF | +16.6 and +6.1 ps; +15.6 and +6.1 ps | +16.6 ps (SS), +6.0 ps (FF) | +12.2 ps (SS), +6.1 ps (FF) |
 | Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +8.2 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +14.5 ps (timing-515) | met at 515 ps |
