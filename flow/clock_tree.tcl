@@ -369,8 +369,8 @@ proc group_means {clock groups} {
 }
 
 # Balance one level of a register tree by sizing its cells
-# The registers of each gate or level buffer form a group. A cell of the
-# level may be slowed until the latest group below it reaches the target:
+# The registers of each leaf buffer form a group. A cell of the level may be
+# slowed until the latest group below it reaches the target:
 # round by round, a cell whose latest group is earlier than the target by
 # more than the tolerance steps one size slower on its ladder (settings.tcl),
 # and one whose latest group went past the target steps back. Each cell keeps
@@ -409,7 +409,35 @@ proc balance_cells {clock label ladders below groups target} {
     }
   }
   dict for {name choice} $best {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex [dict get $ladders $name] [lindex $choice 1]]]
+    set step [lindex $choice 1]
+    dict set steps $name $step
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex [dict get $ladders $name] $step]]
+  }
+
+  # The sizes kept were each judged beside other sizes of their neighbours,
+  # and a gate's clock pin loads its branch by its family (the DC gates three
+  # times the others), so a cell whose groups now end past the target steps
+  # faster, round by round, until none does.
+  for {set late_round 0} {$late_round < $clock_balance_rounds} {incr late_round} {
+    estimate_parasitics -global_routing
+    set means [group_means $clock $groups]
+    set moved 0
+    dict for {name ladder} $ladders {
+      set latest [tcl::mathfunc::max {*}[lmap group [dict get $below $name] {dict get $means $group}]]
+      set step [dict get $steps $name]
+      if {$latest - $target > 0.5 && $step < [llength $ladder] - 1} {
+        incr step
+        dict set steps $name $step
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+        incr moved
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  if {$late_round} {
+    puts "clock tree: $clock $label: late cells stepped faster in $late_round rounds"
   }
   estimate_parasitics -global_routing
   set means [group_means $clock $groups]
@@ -423,8 +451,10 @@ proc balance_cells {clock label ladders below groups target} {
 }
 
 # Balance a register tree level by level, from the roots down
-# Every cell starts at its fastest size, and the latest group then sets the
-# target for all levels.
+# Every cell above the leaves starts at its fastest size, and the latest
+# gate's mean then sets the target for all levels. Each cell is judged by the
+# latest leaf below it, so that a gate whose far leaf ends late does not slow
+# down, and its nearer leaves are slowed instead (run t45).
 proc balance_tree {clock} {
   global block clock_root_ladder clock_branch_ladder clock_gate_ladder clock_level_ladder
   set levels [dict create]
@@ -449,12 +479,14 @@ proc balance_tree {clock} {
       [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $ladder end]]
     }
   }
-  dict for {name ladder} [dict get $levels gates] {
-    dict set groups $name [registers_below [$block findInst $name]]
-  }
-  # The groups below each cell
+  # The groups are the leaves, so that each cell is judged by the latest
+  # leaf below it
   set below [dict create]
-  dict for {name ladder} [dict get $levels gates] {
+  foreach name $::clock_cells {
+    if {![string match ${clock}_leaf_* $name]} {
+      continue
+    }
+    dict set groups $name [registers_below [$block findInst $name]]
     set cell $name
     while {1} {
       dict lappend below $cell $name
@@ -467,9 +499,15 @@ proc balance_tree {clock} {
       set cell [[$driver getInst] getName]
     }
   }
+  # The target: a leaf that ends later than its gate's mean at its first size
+  # speeds up in the leaves' round
+  set gate_groups [dict create]
+  dict for {name ladder} [dict get $levels gates] {
+    dict set gate_groups $name [registers_below [$block findInst $name]]
+  }
   estimate_parasitics -global_routing
-  set means [group_means $clock $groups]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set means [group_means $clock $gate_groups]
+  set target [tcl::mathfunc::max $::clock_target_floor {*}[dict values $means]]
   set ranked [lsort -real -decreasing -index 1 [lmap {name mean} $means {list $name $mean}]]
   puts "clock tree: $clock latest groups at the fastest sizes: [join [lmap item [lrange $ranked 0 5] {
     format "%s %.1f" {*}$item}] {, }]"
@@ -479,17 +517,12 @@ proc balance_tree {clock} {
     balance_cells $clock $level [dict get $levels $level] $below $groups $target
   }
 
-  # Last, the leaves, each its own group, within the slew limit at the registers
+  # Last, the leaves, within the slew limit at the registers
   set leaves [dict create]
-  set leaf_groups [dict create]
-  foreach name $::clock_cells {
-    if {[string match ${clock}_leaf_* $name]} {
-      dict set leaves $name $::clock_leaf_ladder
-      dict set leaf_groups $name [registers_below [$block findInst $name]]
-    }
+  foreach name [dict keys $groups] {
+    dict set leaves $name $::clock_leaf_ladder
   }
-  set leaf_below [dict map {name ladder} $leaves {list $name}]
-  balance_cells $clock leaves $leaves $leaf_below $leaf_groups $target
+  balance_cells $clock leaves $leaves $below $groups $target
 }
 
 # Read the constraints again, so that port budgets count from the tree

@@ -69,13 +69,15 @@ set timing_corners {ss SS ff FF}
 # Clock tree
 set clock_wire_layer M5
 # Leaves: registers per leaf buffer. A gate drives at most clock_gate_leaves
-# leaves, over eight of them leaves of half the input load, and larger groups
-# get larger leaves.
-set clock_leaf_size 24
-set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+# leaves, over eight of them leaves of half the input load. Leaves of 28
+# rather than 24 registers took the clock network from 3.96 to 3.77 mW at TT,
+# with 50 fewer leaves (runs t46 to t48). At a leaf's 15 to 30 fF the BUFx12f
+# is as fast as the BUFx16f and draws a quarter less, and the BUFx24 is slower.
+set clock_leaf_size 28
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_gate_leaves 12
 set clock_light_leaf_buffer BUFx12_ASAP7_75t_L
-set clock_large_leaf_buffer BUFx24_ASAP7_75t_L
+set clock_large_leaf_buffer BUFx12f_ASAP7_75t_L
 # Level buffers stand in for a gate over ungated registers, each over this
 # many leaves
 set clock_level_size 4
@@ -91,25 +93,34 @@ set clock_root_pitch 3.0
 # Distance in microns added to a branch's own from the pin, as its weight
 # when the branches are shared among the roots
 set clock_root_reach 20.0
-# Clock gate sizes by the most leaves that each drives; all load their
-# clock pin alike, so resizing a gate leaves its branch's load as it was
+# Clock gate sizes by the most leaves that each drives, before balancing
 set clock_gate_sizes {1 ICGx2p67DC_ASAP7_75t_L 2 ICGx4DC_ASAP7_75t_L 4 ICGx5p33DC_ASAP7_75t_L
   6 ICGx6p67DC_ASAP7_75t_L 99 ICGx8DC_ASAP7_75t_L}
-# Sizes from slow to fast for balancing, each level at its usual load
+# Sizes from slow to fast for balancing, each level at its usual load. Each
+# size is slower than the next and draws less, so the slowest size that meets
+# the target also draws the least. The gates' ladder has the plain ICGx1 to
+# ICGx5 below the DC gates: these load their branch with 2.3 fF of clock pin
+# where a DC gate has 6.2 fF, and draw about half as much inside. The leaves'
+# ladder starts with the BUFx24_R, 8 ps slower than the BUFx12f at the same
+# input load, for the leaves under an ICGx1, which a lighter leaf would speed
+# up (run t46).
 set clock_root_ladder {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
   BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L}
 set clock_branch_ladder {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_gate_ladder {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R
-  ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_L
-  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
-  ICGx8DC_ASAP7_75t_L}
+set clock_gate_ladder {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set clock_level_ladder {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
-set clock_leaf_ladder {BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_leaf_ladder {BUFx24_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A group may end this many ps earlier than the latest, the target
 set clock_balance_tolerance 3.0
+# The target is the latest gate's mean at the fastest sizes, or this many ps
+# at SS on the global routes if that is later: slower cells draw less, and the
+# routed tree came out 1 to 2 ps earlier than this estimate (run t48)
+set clock_target_floor 220.0
 set clock_balance_rounds 16
 set macro_store_buffer BUFx24_ASAP7_75t_L
 set macro_clock_gate ICGx8DC_ASAP7_75t_L
