@@ -33,7 +33,7 @@ define run_stage
 	log=$(or $(4),$(FLOW))/logs/$(1)$(2).log; \
 	$(3) $(PNR) -exit flow/$(1).tcl > $$log 2>&1 \
 		|| { tail -n 40 $$log; echo "flow: $(1) failed, log in $$log"; exit 1; }; \
-	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|route|fill|final|eco)' $$log || true; \
+	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|clock power|route|fill|final|eco)' $$log || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1)$(2) $$seconds s" >> $(or $(4),$(FLOW))/logs/times.txt; \
 	echo "flow: $(1)$(2) done in $$seconds s"
@@ -42,7 +42,7 @@ endef
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
-	eco signoff-eco eco-checks handoff handoff-wrong hold-report clock-stages
+	eco signoff-eco eco-checks handoff handoff-wrong hold-report clock-stages clock-power
 
 synth: $(NETLIST)
 
@@ -315,6 +315,18 @@ $(FLOW)/reports/clock_stages_7_cts.rpt: $(FLOW)/7_cts.odb flow/clock_stages.tcl 
 	$(call run_stage,clock_stages,_7_cts,CLOCK_STAGE=7_cts)
 
 clock-stages: $(FLOW)/reports/clock_stages_10_final.rpt $(FLOW)/reports/clock_stages_7_cts.rpt
+
+# Clock network power at TT of the routed base, and of its tree on placement
+# parasitics, on the workload activity of the last base sign-off
+CLOCK_POWER_ACTIVITY ?= $(BUILD)/signoff/joliet_xp/activity/activity.tcl
+
+$(FLOW)/reports/clock_power_10_final.rpt: $(FLOW)/10_final.odb $(FLOW)/views/joliet_xp.spef flow/clock_power.tcl $(LATE_COMMON)
+	$(call run_stage,clock_power,,CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY))
+
+$(FLOW)/reports/clock_power_7_cts.rpt: $(FLOW)/7_cts.odb flow/clock_power.tcl $(LATE_COMMON)
+	$(call run_stage,clock_power,_7_cts,CLOCK_STAGE=7_cts CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY))
+
+clock-power: $(FLOW)/reports/clock_power_10_final.rpt $(FLOW)/reports/clock_power_7_cts.rpt
 
 # Sign-off of the ECO alone, then its own checks
 signoff-eco: eco
