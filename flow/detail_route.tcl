@@ -22,11 +22,11 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   switch [$inst getOrient] {
-    R0 {
+    R0 - MX {
       set left [expr {[$box xMin] + $near}]
       set right [expr {[$box xMin] + $far}]
     }
-    MY {
+    MY - R180 {
       set left [expr {[$box xMax] - $far}]
       set right [expr {[$box xMax] - $near}]
     }

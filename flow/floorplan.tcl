@@ -107,24 +107,43 @@ puts "floorplan: macro rows at [lmap y $macro_rows {format %.3f $y}] um"
 puts "floorplan: store 0 columns at [lmap x $store0_columns {format %.3f $x}] um"
 puts "floorplan: store 1 columns at [lmap x $store1_columns {format %.3f $x}] um"
 
+# Keep the mirrored top row's pins on the M4 tracks
+# Mirrored top to bottom, a pin lies as far from the lower edge as it lay from
+# the upper one; the row moves down by what that leaves off the track pitch.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_pitch [expr {double([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / $dbu}]
+set pin_box [[$master findMTerm rclk] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set mirror_shift [expr {fmod(2.0 * $pin_centre - $macro_height, $m4_pitch)}]
+if {$mirror_shift > $m4_pitch / 2.0} {
+  set mirror_shift [expr {$mirror_shift - $m4_pitch}]
+}
+puts [format "floorplan: the mirrored top row moves %.3f um down to keep its pins on the M4 tracks" $mirror_shift]
+
 # Place the macros, nearest column first
-# Store 0 keeps R0, so its pins face west; store 1 is mirrored so they face east.
-proc place_store {names columns orient} {
-  global macro_rows dbu
+# Store 0 keeps R0, so its pins face west; store 1 is mirrored so they face
+# east. The top row of each is mirrored top to bottom as well.
+proc place_store {names columns orient top_orient} {
+  global macro_rows dbu mirror_shift
   set block [ord::get_db_block]
   set index 0
   foreach x $columns {
     foreach y $macro_rows {
       set inst [$block findInst [lindex $names $index]]
-      $inst setOrient $orient
+      if {$y == [lindex $macro_rows end]} {
+        $inst setOrient $top_orient
+        set y [expr {$y - $mirror_shift}]
+      } else {
+        $inst setOrient $orient
+      }
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus FIRM
       incr index
     }
   }
 }
-place_store $store0 $store0_columns $store0_orient
-place_store $store1 $store1_columns $store1_orient
+place_store $store0 $store0_columns $store0_orient $store0_top_orient
+place_store $store1 $store1_columns $store1_orient $store1_top_orient
 
 # Keep cells out of the halos and channels
 foreach name [concat $store0 $store1] {

@@ -39,13 +39,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro between the M6 straps. M6 keeps the core's pitch, because it is the
 # only layer for signals that cross a macro column, and its three straps sit
 # 5.4 um from either end of the macro so that no M5 strap feeds a long stub.
-proc add_macro_grid {name orient m5_offset m7_offset} {
+proc add_macro_grid {name orient m5_offset m7_offset {m6_offset 5.4}} {
   global macro_master pdn_macro_halo
   define_pdn_grid -name $name -macro -cells $macro_master -orient $orient \
     -voltage_domains CORE -grid_over_boundary \
     -halo [list $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo]
   add_pdn_stripe -grid $name -layer M5 -width 0.408 -spacing 0.096 -pitch 2.16 -offset $m5_offset
-  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset
   add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.096 -pitch 4.18 -offset $m7_offset
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
@@ -58,6 +58,22 @@ proc add_macro_grid {name orient m5_offset m7_offset} {
 # mirrored store 1, whose pins face east, takes its straps further west.
 add_macro_grid staging_macros_west $store0_orient 1.0 1.2
 add_macro_grid staging_macros_east $store1_orient 0.5 1.8
+
+# The mirrored top rows stand below the macro row grid by the floorplan's
+# shift, which their M6 straps take back, so that they lie where the other
+# rows' would
+set block [ord::get_db_block]
+set mirror_shift 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master && [$inst getOrient] eq $store0_top_orient} {
+    set y [expr {double([[$inst getBBox] yMin]) / [$block getDbUnitsPerMicron]}]
+    set mirror_shift [expr {fmod($macro_row_grid - fmod($y, $macro_row_grid), $macro_row_grid)}]
+  }
+}
+set m6_offset [format %.3f [expr {5.4 + $mirror_shift}]]
+add_macro_grid staging_macros_west_top $store0_top_orient 1.0 1.2 $m6_offset
+add_macro_grid staging_macros_east_top $store1_top_orient 0.5 1.8 $m6_offset
+puts "power grid: the mirrored top rows' M6 straps at an offset of $m6_offset um"
 
 pdngen
 

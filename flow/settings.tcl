@@ -31,6 +31,11 @@ set macro_row_grid 2.160
 set pin_track_clearance 0.010
 set store0_orient R0
 set store1_orient MY
+# The top row of each store is mirrored top to bottom, pins still facing the
+# router, so that its clock pins lie at its lower edge beside their clock
+# gates in the gap below, rather than 32 um up the macro
+set store0_top_orient MX
+set store1_top_orient R180
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -54,8 +54,9 @@ proc layer_level {name} {
 # Check the settings against the targets
 verdict settings-utilization [expr {$util_target == $target_util && $util_tolerance <= $target_tolerance_max}] \
   "target $util_target%, tolerance $util_tolerance points"
-verdict settings-orientation [expr {$store0_orient eq "R0" && $store1_orient eq "MY"}] \
-  "store 0 $store0_orient, store 1 $store1_orient"
+verdict settings-orientation [expr {$store0_orient eq "R0" && $store1_orient eq "MY" && \
+    $store0_top_orient eq "MX" && $store1_top_orient eq "R180"}] \
+  "store 0 $store0_orient (top row $store0_top_orient), store 1 $store1_orient (top row $store1_top_orient)"
 set top [layer_level $target_top_layer]
 verdict settings-layers [expr {[layer_level $signal_max_layer] <= $top && [layer_level $clock_max_layer] <= $top}] \
   "signals up to $signal_max_layer, clocks up to $clock_max_layer"
@@ -84,6 +85,16 @@ foreach inst [$block getInsts] {
 }
 set problems {}
 set counts [dict create 0 0 1 0]
+# The top row of each store is mirrored top to bottom
+set top_y [dict create 0 {} 1 {}]
+foreach inst $macros {
+  if {[regexp {^u_store([01])[./]} [$inst getName] -> store]} {
+    dict lappend top_y $store [[$inst getBBox] yMin]
+  }
+}
+dict for {store ys} $top_y {
+  dict set top_y $store [expr {[llength $ys] ? [tcl::mathfunc::max {*}$ys] : 0}]
+}
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {^u_store([01])[./]} $name -> store]} {
@@ -94,7 +105,8 @@ foreach inst $macros {
   set box [$inst getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set pin_x [expr {([[[$inst findITerm wen_in] getBBox] xMin] + [[[$inst findITerm wen_in] getBBox] xMax]) / 2.0}]
-  set expected [expr {$store == 0 ? "R0" : "MY"}]
+  set in_top_row [expr {[$box yMin] > [dict get $top_y $store] - $dbu}]
+  set expected [lindex {{R0 MX} {MY R180}} $store $in_top_row]
   if {[$inst getOrient] ne $expected} {
     lappend problems "$name is [$inst getOrient], not $expected"
   }
@@ -109,7 +121,7 @@ foreach inst $macros {
   }
 }
 verdict macros [expr {[llength $problems] == 0 && [dict get $counts 0] == 9 && [dict get $counts 1] == 9}] \
-  "[dict get $counts 0] in store 0 (R0, east), [dict get $counts 1] in store 1 (MY, west), [llength $problems] problems"
+  "[dict get $counts 0] in store 0 (R0, top row MX, east), [dict get $counts 1] in store 1 (MY, top row R180, west), [llength $problems] problems"
 foreach problem $problems {
   puts "  $problem"
 }
