@@ -96,15 +96,22 @@ endef
 %/9_route_hold.spef: %/9_route_hold.def %/9_route_hold.odb flow/extract.tcl $(FLOW_COMMON)
 	$(call extract_stage,route_hold)
 
+%/9_route_mend.spef: %/9_route_mend.def %/9_route_mend.odb flow/extract.tcl $(FLOW_COMMON)
+	$(call extract_stage,route_mend)
+
 $(FLOW)/9_route_hold.odb $(FLOW)/9_route_hold.def &: $(FLOW)/9_detail_route.odb $(FLOW)/9_detail_route.spef \
 		flow/route_hold.tcl $(LATE_COMMON)
 	$(call run_stage,route_hold)
 
-$(FLOW)/9_route_mend.odb: $(FLOW)/9_route_hold.odb $(FLOW)/9_route_hold.spef flow/route_mend.tcl $(LATE_COMMON)
+$(FLOW)/9_route_mend.odb $(FLOW)/9_route_mend.def &: $(FLOW)/9_route_hold.odb $(FLOW)/9_route_hold.spef \
+		flow/route_mend.tcl $(LATE_COMMON)
 	$(call run_stage,route_mend)
 
+$(FLOW)/9_route_fix.odb: $(FLOW)/9_route_mend.odb $(FLOW)/9_route_mend.spef flow/route_fix.tcl $(LATE_COMMON)
+	$(call run_stage,route_fix)
+
 $(FLOW)/10_final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef &: \
-		$(FLOW)/9_route_mend.odb flow/final.tcl $(LATE_COMMON)
+		$(FLOW)/9_route_fix.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final)
 
 # Stream the cells' layouts into the routed design
@@ -285,11 +292,15 @@ $(ECO)/9_route_hold.odb $(ECO)/9_route_hold.def &: $(ECO)/9_detail_route.odb $(E
 		flow/route_hold.tcl $(LATE_COMMON)
 	$(call run_stage,route_hold,,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(ECO))
 
-$(ECO)/9_route_mend.odb: $(ECO)/9_route_hold.odb $(ECO)/9_route_hold.spef flow/route_mend.tcl $(LATE_COMMON)
+$(ECO)/9_route_mend.odb $(ECO)/9_route_mend.def &: $(ECO)/9_route_hold.odb $(ECO)/9_route_hold.spef \
+		flow/route_mend.tcl $(LATE_COMMON)
 	$(call run_stage,route_mend,,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(ECO))
 
+$(ECO)/9_route_fix.odb: $(ECO)/9_route_mend.odb $(ECO)/9_route_mend.spef flow/route_fix.tcl $(LATE_COMMON)
+	$(call run_stage,route_fix,,FLOW_BUILD=$(ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(ECO))
+
 $(ECO)/10_final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: \
-		$(ECO)/9_route_mend.odb flow/final.tcl $(LATE_COMMON)
+		$(ECO)/9_route_fix.odb flow/final.tcl $(LATE_COMMON)
 	$(call run_stage,final,,FLOW_BUILD=$(ECO),$(ECO))
 
 $(ECO)/views/joliet_xp_%.lib: $(ECO)/10_final.odb $(ECO)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/corners.tcl
 set ::clock_tree_built 1
-load_stage_corners 9_route_mend
+load_stage_corners 9_route_fix
 set block [ord::get_db_block]
 
 # Write the views before extraction, which drops the router's patches

@@ -130,7 +130,7 @@ say [format "hold cells: %d HB* cells, %.1f um2; %d with the repair's buffers na
   $hb_count $hb_area [llength $hold_insts] $hold_area]
 say "hold cells: $macro_only drive macro pins alone"
 foreach {stage log} {"after the tree" clock_tree "after global routing" global_route \
-    "on the routed block" route_hold "after the trim" route_mend} {
+    "on the routed block" route_hold "after the trim" route_mend "on the last extraction" route_fix} {
   set file $build_dir/logs/$log.log
   if {![file exists $file]} {
     continue

@@ -14,3 +14,4 @@ set before [start_routed_repair 9_route_hold "trimmed before the repair"]
 repair_hold $route_hold_margin $route_hold_margin
 shrink_hold_cells $hold_resize_margin
 finish_routed_change $before {} route_mend
+write_def $build_dir/9_route_mend.def
