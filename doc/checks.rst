@@ -364,6 +364,15 @@ at FF), and the trees' means are 1.3 ps apart. The macro lead is 20.3 to
 63.0 ps at SS, 5.0 to 45.4 ps at TT and -3.6 to 35.9 ps at FF, so the check
 still fails at FF, on the same top row of ``u_store0``.
 
+On the base of release 1.2.2 (run r13, commit 03d7e24, checked in run f40),
+whose top row of macros is mirrored so that its clock pins face their gates,
+the ``clk`` registers spread from 206.4 to 223.2 ps at SS around a mean of
+216.1 ps, 15.8 ps across the port registers (23.1 ps at FF, 13.1 ps from the
+mean at most), and the trees' means are 3.4 ps apart. The macro lead is 28.8
+to 64.1 ps at SS, 13.2 to 46.4 ps at TT and 4.8 to 36.7 ps at FF, and the
+clock-pin slew at most 48.2 ps, so every limit passes at every corner and the
+check passes (runs t49 and f40).
+
 The port budgets count from the mean arrival of each clock's registers. A
 port register that is clocked ``d`` after the mean loses ``d`` of hold slack
 on an input path and ``d`` of setup slack on an output path, and a register

@@ -657,9 +657,14 @@ routed block takes out the cells it no longer needs (runs t28 to t39):
    a delay cell back to ``BUFx2``, while the driver of its input keeps the
    margin plus 1 ps, and 0.05 ps for each µm of the cell's longer net, which
    is routed again.
+#. The last stage (``flow/route_fix.tcl``) extracts the block once more and
+   repairs hold to the routed margin, for the paths whose new wires took more
+   than that allowance (release 1.2.2, run t50).
 
 On the release 1.2.1 base this took out 1,014 cells and sized 510 down,
-leaving 1,778 delay cells where release 1.2 had 2,354 (run f32).
+leaving 1,778 delay cells where release 1.2 had 2,354 (run f32). On the
+release 1.2.2 base, whose clock tree and top row of macros changed, 1,885
+delay cells remain (run f40).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
@@ -670,15 +675,18 @@ within the 60 ps slew limit.
 
 The clock trees are built by ``flow/clock_tree.tcl``, not by the layout tool's
 tree builder (release 1.2). Each gate's registers are split into leaves of at
-most 24 registers with a leaf buffer at each centre; the gate is sized for its
-leaves, from ``ICGx1`` to ``ICGx8DC``, moved to their centre, and drives them
-directly. The 484 ungated ``clk`` registers get level buffers in the gates'
-place. Five gates or level buffers share a branch buffer, and seven
+most 28 registers with a leaf buffer at each centre; the gate is moved to
+their centre, sized for them from ``ICGx1`` through the plain ``ICGx2`` to
+``ICGx5`` to ``ICGx8DC``, and drives them directly. The 484 ungated ``clk``
+registers get level buffers in the gates' place. Five gates or level buffers share a branch buffer, and seven
 ``BUFx12`` roots stand in a row at the ``clk`` pin, each taking a group of
 branches that lie near each other, far branches weighing more. The tree is
 routed globally, priced as extraction prices it, and balanced level by level,
-from the roots to the leaves, by stepping cells to slower sizes until every
-group reaches the latest group of the tree. The macros' gates hang under one
+from the roots to the leaves, by stepping cells to slower sizes until the
+latest leaf below each reaches the target: the latest gate's mean at the
+fastest sizes, or 220 ps at SS on the global routes if that is later. Each
+slower size also draws less, so the balance costs no power (release 1.2.2,
+runs t42 to t48). The macros' gates hang under one
 row buffer per row of macros and one root per store at the pin. ``axi_clk``
 gets a tree of the same levels and a chain of delay buffers that brings its
 mean to that of ``clk``. *Joliet-XP runs*, t11 to t27, gives the trials behind
@@ -748,8 +756,13 @@ The die is a rectangle of about 200 x 133 µm, 3:2, with the long sides north
 and south. Each store is a 3 x 3 array of macros against its device port's
 edge, at full height. The D0 store is on the east edge with its macros in R0,
 so their pins face west toward the centre. The D1 store is on the west edge
-mirrored (MY), with its pins facing east. The centre between the stores holds
-the router.
+mirrored (MY), with its pins facing east. The top row of each store is
+mirrored top to bottom as well (MX in D0, R180 in D1), its pins still facing
+the centre: a macro's clock pins lie at the upper end of its pin edge, so the
+top row's come to its lower edge, beside their clock gates in the gap below
+it, rather than 32 µm above them. The top row stands 24 nm lower than the row
+grid, which keeps its mirrored pins on the M4 tracks (release 1.2.2, run
+t49). The centre between the stores holds the router.
 
 .. list-table::
    :header-rows: 1
