@@ -164,11 +164,11 @@ Open items:
 * 89 hold cells in the base (85 in the ECO) still drive macro pins alone,
   where release 1.2's target asked for none. All are on `u_store0`, the store
   in the far corner from the `clk` pin, mostly on the data pins of
-  `u_ram_meta` and `u_ram_b0_hi`, whose clocks lead the register mean by
-  least at FF. The macros need 50 ps of hold, so a path from a register with
-  no delay cell would need about 40 ps of lead at FF; the branch to the far
-  store has some 230 µm of wire from the pin, which speeds up less from SS to
-  FF than the register tree does. The macros' hold is met at every corner.
+  `u_ram_meta` and `u_ram_b0_hi`. The near store's macros lead the register
+  mean by 26.5 ps or more at FF and need no hold cell; the far store's lead
+  by 4.8 to 14.9 ps, since its branch has some 230 µm of wire from the pin,
+  which speeds up less from SS to FF than the register tree does. The
+  macros' hold is met at every corner.
 * The top row of each store is mirrored top to bottom (`MX`, `R180`), where
   the first floorplan placed every macro of a store alike (R0 east, MY west).
   The pins still face the router, and *Joliet-XP specification*, section
