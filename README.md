@@ -24,12 +24,14 @@ data flow, and release 1.2.1 took out the hold cells that the routed block no
 longer needs. Release 1.2.2 closes the two targets of 1.2 that 1.2.1 left
 open, the clock network's power and the SRAM clocks' lead at FF:
 
-* The tree is balanced for power. A clock gate may now be one of the plain
-  `ICGx1` to `ICGx5`, whose clock pin loads its branch with 2.3 fF where a DC
-  gate's loads 6.2 fF, and which draw about half as much; the leaves are
-  `BUFx12f` over 28 registers, as fast as the `BUFx16f` at a leaf's load and
-  a quarter lighter; each cell is judged by the latest leaf below it, and the
-  target is at least 220 ps at SS on the global routes.
+* The tree is balanced for power. Besides the `ICGx1` and the DC gates, a
+  clock gate may now be one of the plain `ICGx2` to `ICGx5`, whose clock pin
+  loads its branch with 2.3 fF where a DC gate's loads 6.2 fF, and which draw
+  about half as much (46 of the 96 gates are plain); the leaves serve at most
+  28 registers and are mostly `BUFx12f`, as fast as 1.2's `BUFx16f` at a
+  leaf's load and a quarter lighter, and `BUFx12`; each cell is judged by the
+  latest leaf below it, and the target is at least 220 ps at SS on the global
+  routes.
 * The top row of each store is mirrored top to bottom (`MX` in store 0,
   `R180` in store 1), its pins still facing the router, so that its clock
   pins lie at its lower edge beside their clock gates, rather than 32 µm
