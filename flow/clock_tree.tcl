@@ -268,13 +268,17 @@ foreach store {store0 store1} {
   }
   set offset [expr {($clock_root_count + 1) / 2.0 + $store_index}]
   set side [expr {$store eq "store0" ? 1 : -1}]
+  set root_x [expr {$pin_x + $side * $offset * $clock_root_pitch}]
   set root_net [add_clock_buffer macro_clock_root_$store $macro_store_buffer \
-    [expr {$pin_x + $side * $offset * $clock_root_pitch}] $root_y [[$block findBTerm clk] getNet]]
+    $root_x $root_y [[$block findBTerm clk] getNet]]
 
   # Put each pin's gate above its macro, or below it in the top row, sized to
   # drive the pin within the slew limit; one row buffer drives the gates of
   # each row of macros. The pins load 25 fF each, so the wires to them are
-  # kept short and carry one pin each.
+  # kept short and carry one pin each. The row buffer stands at the row's
+  # gates nearest the pin, in the column beside the core: its macros take
+  # their data from the core over the shortest wires and need the earliest
+  # clock, and the trunk from the pin ends there (run t52).
   set rows [dict create]
   foreach inst $members {
     set box [$inst getBBox]
@@ -288,7 +292,10 @@ foreach store {store0 store1} {
   set row_index 0
   foreach row_key [lsort -integer [dict keys $rows]] {
     set places [dict get $rows $row_key]
-    lassign [centroid $places] x y
+    set nearest [lindex [lsort -real -index 0 [lmap place $places {
+      list [expr {abs([lindex $place 0] - $root_x)}] {*}$place
+    }]] 0]
+    lassign $nearest distance x y
     set row_net [add_clock_buffer macro_clock_${store}_row$row_index $macro_store_buffer $x $y $root_net]
     foreach place $places {
       lassign $place x y inst
@@ -311,7 +318,8 @@ puts "clock tree: [llength $macros] macros on [expr {2 * 3}] row buffers under t
 # Wire rule: the nets above the leaves get double spacing on M4 to M7, which
 # they mostly run on. A double-width rule on the trunks from the pin was tried
 # (run t11), and the router tapered every one of its segments to the default
-# width.
+# width; so it did with double and triple width on the SRAM roots' M6 and M7
+# (run t51).
 create_ndr -name clock_spaced -spacing {M4:M7 *2}
 foreach net $clock_nets {
   if {![string match *_leaf_* $net]} {

@@ -26,7 +26,7 @@ proc netlist_vt_flavours {netlist} {
   }
   return [lsort $flavours]
 }
-set vt_flavours [netlist_vt_flavours $netlist_file]
+set vt_flavours [lsort -unique [concat [netlist_vt_flavours $netlist_file] $extra_vt_flavours]]
 
 proc slow_liberty_files {} {
   global platform_dir vt_flavours macro_lib

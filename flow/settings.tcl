@@ -11,6 +11,9 @@ set macro_master fakeregfile_128x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
 set site_name asap7sc7p5t
+# Vt flavours that the layout adds to those of the synthesized netlist: the
+# SRAM clock branches are SLVT (below)
+set extra_vt_flavours {SL}
 set thread_count 4
 
 # Floorplan
@@ -66,7 +69,9 @@ set scan_band_height 10.0
 # Placement
 set repair_mesh_budget_ps 515
 set place_density 0.62
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# SLVT cells are kept for the SRAM clock branches, which the clock tree
+# script places by name
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
 # Corners
 set timing_corners {ss SS ff FF}
@@ -127,8 +132,13 @@ set clock_balance_tolerance 3.0
 # routed tree came out 1 to 2 ps earlier than this estimate (run t48)
 set clock_target_floor 220.0
 set clock_balance_rounds 16
-set macro_store_buffer BUFx24_ASAP7_75t_L
-set macro_clock_gate ICGx8DC_ASAP7_75t_L
+# The SRAM clock branches are SLVT. They must lead the register tree at FF,
+# where their long wires speed up less than its cells do, and SLVT takes
+# about 2.5 ps a stage off there. Before the tree stage's hold repair, 196
+# macro data pins lay within its 12 ps margin; 58 with SLVT, and 14 with the
+# row buffers at the inner column as well (clock_tree.tcl, run t52)
+set macro_store_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_gate ICGx8DC_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
 # Repair hold 12 ps past zero. Extraction took up to 9 ps from an input port's
@@ -166,7 +176,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # Routing
 set route_adjustments {M2-M7 0.25}
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer fills beside each cell with the same implant, so the
+# SLVT clock cells need SLVT fillers
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Timing report
 set mesh_budget_variable MESH_BUDGET_PS
