@@ -18,7 +18,7 @@ platform=${FLOW_HOME:?FLOW_HOME is not set: point it at the folder of the flow t
 lib_dir=$platform/lib/NLDM
 
 libs=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
   libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
          "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
          "$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
