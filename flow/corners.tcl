@@ -264,11 +264,17 @@ proc shrink_hold_cells {margin} {
 }
 
 # Open a routed stage for repair, timed on the parasitics extracted from its
-# DEF, and return each cell's master for finish_routed_change
+# DEF, and return each cell's master for finish_routed_change. The constraints
+# are read again once the parasitics are in, so that each port budget counts
+# from the register that sign-off takes for the mean clock arrival: chosen
+# before, on the stage's estimates, it left a flit input of run t52 with
+# 3.8 ps of hold at FF in sign-off where the last repair had seen 6 ps (run
+# t54).
 proc start_routed_repair {stage label} {
   global build_dir
   load_stage_corners $stage
   read_spef $build_dir/$stage.spef
+  read_constraints
   report_corners $label
   set before [cell_masters]
   remove_fillers
