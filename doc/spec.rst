@@ -670,7 +670,7 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
 Every buffer slot, output register, store stage, fill stage and register group
 is gated, and so is each port of every staging macro. The flow sizes the
-macros' gates to ``ICGx8DC_ASAP7_75t_L``, which drives a 25 fF clock pin
+macros' gates to ``ICGx8DC_ASAP7_75t_SL``, which drives a 25 fF clock pin
 within the 60 ps slew limit.
 
 The clock trees are built by ``flow/clock_tree.tcl``, not by the layout tool's
@@ -687,7 +687,14 @@ latest leaf below each reaches the target: the latest gate's mean at the
 fastest sizes, or 220 ps at SS on the global routes if that is later. Each
 slower size also draws less, so the balance costs no power (release 1.2.2,
 runs t42 to t48). The macros' gates hang under one
-row buffer per row of macros and one root per store at the pin. ``axi_clk``
+row buffer per row of macros and one root per store at the pin. The row
+buffer stands at the row's gates nearest the pin, in the column beside the
+core, whose macros take their data over the shortest wires; the roots, row
+buffers and gates of this branch are SLVT, since its long wires to the far
+store speed up less from SS to FF than the register tree's cells, and the
+macros must stay ahead of the registers at FF for their 50 ps hold (release
+1.2.3, run t52). These 44 cells and the fillers beside them are the block's only
+SLVT cells. ``axi_clk``
 gets a tree of the same levels and a chain of delay buffers that brings its
 mean to that of ``clk``. *Joliet-XP runs*, t11 to t27, gives the trials behind
 this form.
