@@ -373,6 +373,15 @@ to 64.1 ps at SS, 13.2 to 46.4 ps at TT and 4.8 to 36.7 ps at FF, and the
 clock-pin slew at most 48.2 ps, so every limit passes at every corner and the
 check passes (runs t49 and f40).
 
+On the base of release 1.2.3 (run r14, commit 165c140, checked in run f46),
+whose SRAM clock branches are SLVT with each row buffer at its row's inner
+column, the ``clk`` registers spread from 205.2 to 222.8 ps at SS around a
+mean of 215.6 ps, 16.5 ps across the port registers (24.6 ps at FF, 13.8 ps
+from the mean at most), and the trees' means are 2.4 ps apart. The macro
+lead is 52.4 to 87.4 ps at SS, 28.1 to 62.5 ps at TT and 12.8 to 47.5 ps at
+FF, and the clock-pin slew at most 52.1 ps, so the check passes at every
+corner (runs t52 and f46).
+
 The port budgets count from the mean arrival of each clock's registers. A
 port register that is clocked ``d`` after the mean loses ``d`` of hold slack
 on an input path and ``d`` of setup slack on an output path, and a register

@@ -664,7 +664,10 @@ routed block takes out the cells it no longer needs (runs t28 to t39):
 On the release 1.2.1 base this took out 1,014 cells and sized 510 down,
 leaving 1,778 delay cells where release 1.2 had 2,354 (run f32). On the
 release 1.2.2 base, whose clock tree and top row of macros changed, 1,885
-delay cells remain (run f40).
+delay cells remain (run f40), and on the release 1.2.3 base, whose SRAM
+clocks lead further at FF, 1,792 (run f46). The repairs read the constraints
+again once the extracted parasitics are in, so that the port budgets count
+from the register that sign-off takes for the mean clock arrival (run t54).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
 with ``test_enable`` on ``scan_en`` so that every gated clock runs in shift.
