@@ -185,13 +185,14 @@ Open items:
   `u_store0` (6 of them on read-address pins fed by `u_store0.read_txnid`),
   4 on data pins of `u_ram_b0_hi` and one write enable of `u_ram_b1_lo`.
   These macros lead the register mean by 14.7 to 27.3 ps at FF, and their
-  data paths are the block's shortest. The `read_txnid` registers sit under
-  a `BUFx4_R` root: their leaf is 3.8 ps after the mean at SS but 6.6 ps
-  before it at FF. The balance slows a weak root or branch at SS mostly by
-  its slew, which shrinks more from SS to FF than the tree's mean does, so
-  the 126 leaves under the `BUFx4` roots come out 6.5 to 9.5 ps early at FF
-  on average against the mean scaled from SS (r14). A balance that holds FF
-  as well is the next step. The macros' hold is met at every corner.
+  data paths are the block's shortest. The `read_txnid` registers' leaf is
+  3.8 ps after the mean at SS but 6.6 ps before it at FF: the 126 leaves
+  under the three roots that the balance slows most come out 6.5 to 9.5 ps
+  early at FF on average against the mean scaled from SS (r14), since the
+  cells that slow a branch speed up more from SS to FF than the far
+  branches' wires do. Stronger roots and branches did not change that (runs
+  t55 and t56). A balance that holds FF as well is the next step. The
+  macros' hold is met at every corner.
 * The top row of each store is mirrored top to bottom (`MX`, `R180`), where
   the first floorplan placed every macro of a store alike (R0 east, MY west).
   The pins still face the router, and *Joliet-XP specification*, section
