@@ -72,7 +72,7 @@ $(FLOW)/reports/timing_%.rpt: $(FLOW)/6_place.odb flow/report_timing.tcl $(FLOW_
 # Clock tree, routing and the final views
 LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/hooks/repair.tcl $(FLOW_SDC)
 
-$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/clock_tree.tcl tools/hooks/clock_tree.tcl $(LATE_COMMON)
+$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/clock_tree.tcl tools/hooks/clock_tree.tcl tools/hooks/trunks.tcl $(LATE_COMMON)
 	$(call run_stage,clock_tree)
 
 $(FLOW)/8_route.odb: $(FLOW)/7_cts.odb flow/global_route.tcl $(LATE_COMMON)

@@ -245,8 +245,9 @@ build_register_tree clk $clock_root_count
 build_register_tree axi_clk 1
 
 # Start the macros' branches at the clock port
-# Each store has a root of its own at the pin, beside the register tree's
-# roots, so that the macros are clocked before the flops.
+# Each store, or each row of a far store, has a root of its own at the pin,
+# beside the register tree's roots, so that the macros are clocked before the
+# flops.
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
@@ -269,8 +270,6 @@ foreach store {store0 store1} {
   set offset [expr {($clock_root_count + 1) / 2.0 + $store_index}]
   set side [expr {$store eq "store0" ? 1 : -1}]
   set root_x [expr {$pin_x + $side * $offset * $clock_root_pitch}]
-  set root_net [add_clock_buffer macro_clock_root_$store $macro_store_buffer \
-    $root_x $root_y [[$block findBTerm clk] getNet]]
 
   # Put each pin's gate above its macro, or below it in the top row, sized to
   # drive the pin within the slew limit; one row buffer drives the gates of
@@ -289,13 +288,37 @@ foreach store {store0 store1} {
     }
     dict lappend rows [$box yMin] [list $pin_x_macro $y $inst]
   }
-  set row_index 0
+  set row_places {}
   foreach row_key [lsort -integer [dict keys $rows]] {
     set places [dict get $rows $row_key]
     set nearest [lindex [lsort -real -index 0 [lmap place $places {
       list [expr {abs([lindex $place 0] - $root_x)}] {*}$place
     }]] 0]
-    lassign $nearest distance x y
+    lappend row_places [list {*}[lrange $nearest 1 2] $places]
+  }
+
+  # A store whose trunk runs more than macro_trunk_length from the pin to its
+  # farthest row buffer gets a root for each row, so that no row's wire
+  # carries the others' wire and buffers. On the far store's shared 170 um
+  # trunk, the wire from the root to the row buffers took 27 ps at FF, and a
+  # repeater halfway cost more than it saved (run t57). The roots stand one
+  # above the other at the store's place in the row of roots: side by side,
+  # they added 6 um to the port's net and 2.4 ps to the whole tree (run t63).
+  set far [tcl::mathfunc::max {*}[lmap place $row_places {
+    expr {abs([lindex $place 0] - $root_x) + [lindex $place 1] - $root_y}
+  }]]
+  set row_roots [expr {$far > $macro_trunk_length}]
+  if {!$row_roots} {
+    set root_net [add_clock_buffer macro_clock_root_$store $macro_root_buffer \
+      $root_x $root_y [[$block findBTerm clk] getNet]]
+  }
+  set row_index 0
+  foreach row_place $row_places {
+    lassign $row_place x y places
+    if {$row_roots} {
+      set root_net [add_clock_buffer macro_clock_root_${store}_row$row_index $macro_root_buffer \
+        $root_x [expr {$root_y + $row_index * $row_height}] [[$block findBTerm clk] getNet]]
+    }
     set row_net [add_clock_buffer macro_clock_${store}_row$row_index $macro_store_buffer $x $y $root_net]
     foreach place $places {
       lassign $place x y inst
@@ -313,7 +336,7 @@ foreach store {store0 store1} {
   }
   incr store_index
 }
-puts "clock tree: [llength $macros] macros on [expr {2 * 3}] row buffers under two roots"
+puts "clock tree: [llength $macros] macros on [llength [lsearch -all -glob $clock_cells macro_clock_store?_row?]] row buffers under [llength [lsearch -all -glob $clock_cells macro_clock_root_*]] roots"
 
 # Wire rule: the nets above the leaves get double spacing on M4 to M7, which
 # they mostly run on. A double-width rule on the trunks from the pin was tried
@@ -329,6 +352,15 @@ foreach net $clock_nets {
 foreach clock {clk axi_clk} {
   [[$block findBTerm $clock] getNet] setSigType CLOCK
 }
+
+# Keep the trunks from the pin to the row buffers on the upper clock layers.
+# Each far row's trunk of 110 to 160 um was routed on M4 or M5 for up to 88 um
+# where the router had room, and the farthest row's branch came 9 ps later at
+# FF than the nearer rows' on M6 and M7 (run t61).
+set macro_trunk_nets [lmap name $clock_nets {
+  expr {[string match macro_clock_root_* $name] ? $name : [continue]}
+}]
+source $::env(FLOW_TOOL_HOOKS)/trunks.tcl
 
 # Registers below a clock cell, through buffers and gates, by plain name
 proc registers_below {inst} {
@@ -460,7 +492,8 @@ proc balance_cells {clock label ladders below groups target} {
 
 # Balance a register tree level by level, from the roots down
 # Every cell above the leaves starts at its fastest size, and the latest
-# gate's mean then sets the target for all levels. Each cell is judged by the
+# gate's mean then sets the target for all levels, clock_target_room later,
+# or the floor (settings.tcl). Each cell is judged by the
 # latest leaf below it, so that a gate whose far leaf ends late does not slow
 # down, and its nearer leaves are slowed instead (run t45).
 proc balance_tree {clock} {
@@ -515,7 +548,8 @@ proc balance_tree {clock} {
   }
   estimate_parasitics -global_routing
   set means [group_means $clock $gate_groups]
-  set target [tcl::mathfunc::max $::clock_target_floor {*}[dict values $means]]
+  set target [tcl::mathfunc::max $::clock_target_floor \
+    [expr {[tcl::mathfunc::max {*}[dict values $means]] + $::clock_target_room}]]
   set ranked [lsort -real -decreasing -index 1 [lmap {name mean} $means {list $name $mean}]]
   puts "clock tree: $clock latest groups at the fastest sizes: [join [lmap item [lrange $ranked 0 5] {
     format "%s %.1f" {*}$item}] {, }]"

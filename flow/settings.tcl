@@ -127,10 +127,16 @@ set clock_leaf_ladder {BUFx24_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BU
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # A group may end this many ps earlier than the latest, the target
 set clock_balance_tolerance 3.0
-# The target is the latest gate's mean at the fastest sizes, or this many ps
-# at SS on the global routes if that is later: slower cells draw less, and the
-# routed tree came out 1 to 2 ps earlier than this estimate (run t48)
+# The target is clock_target_room past the latest gate's mean at the fastest
+# sizes, or clock_target_floor ps at SS on the global routes if that is later:
+# slower cells draw less, and the routed tree came out 1 to 2 ps earlier than
+# this estimate (run t48). The latest gates are the north input's and the
+# fill bus's, whose registers take flits from the ports, and the input ports'
+# hold counts from the mean: r14 had 2.2 ps between them and the target and
+# 1,792 HB cells, t64 (four macro roots on the port) 1.1 ps and 2,040, and
+# t65 2.0 ps and 1,821.
 set clock_target_floor 220.0
+set clock_target_room 2.0
 set clock_balance_rounds 16
 # The SRAM clock branches are SLVT. They must lead the register tree at FF,
 # where their long wires speed up less than its cells do, and SLVT takes
@@ -139,6 +145,15 @@ set clock_balance_rounds 16
 # row buffers at the inner column as well (clock_tree.tcl, run t52)
 set macro_store_buffer BUFx24_ASAP7_75t_SL
 set macro_clock_gate ICGx8DC_ASAP7_75t_SL
+# A store's trunk longer than this from the pin to its farthest row buffer
+# gets a root for each row (clock_tree.tcl, run t58)
+set macro_trunk_length 120.0
+# The macro roots load the clock port, whose driver is weak: two more BUFx24
+# inputs there, 5 fF, made the whole register tree 12 ps later at SS (run
+# t58). BUFx12 has half the input of BUFx24 and drives one trunk well enough.
+set macro_root_buffer BUFx12_ASAP7_75t_SL
+# Layers of the trunks from the macro roots to the row buffers
+set macro_trunk_layers M6-M7
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
 # Repair hold 12 ps past zero. Extraction took up to 9 ps from an input port's
