@@ -10,17 +10,50 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.2.3 runs are f46 (base) and f47 (ECO), made by ``make signoff`` on
-the release commit ``e75d0d2``. Release 1.2.2 was signed off in runs f40 and
-f41 on commit ``3a32f87``, release 1.2.1 in runs f34 and f35 on commit
+release 1.2.4 runs are f50 (base) and f51 (ECO), made by ``make signoff`` on
+the release commit ``706c819``. Release 1.2.3 was signed off in runs f46 and
+f47 on commit ``e75d0d2``, release 1.2.2 in runs f40 and f41 on commit
+``3a32f87``, release 1.2.1 in runs f34 and f35 on commit
 ``8d395f9``, release 1.2 in runs f30 and f31 on commit
 ``5d1b346``, release 1.1 in runs f24 and f25 on commit ``de1da9e``, and
 release 1.0 in runs f14 and f15 on commit ``faff017``; ``make signoff`` on
 any of these commits rebuilds it.
 
 
-Changes since release 1.2.2
+Changes since release 1.2.3
 ===========================
+
+Release 1.2.4 has the RTL, the ports, the outline, the pin places, the
+constraints and the register tree's form of release 1.2.3. The SRAM clock
+branch and the register tree's balance target changed:
+
+* The far store's three rows of macros each have a root at the ``clk`` pin
+  (``BUFx12_SL``), and the near store keeps one; their trunks run on M6 and
+  M7. The SRAM clocks lead the register mean by 18.3 ps at least at FF
+  (1.2.3: 12.8 ps), and no hold cell drives an SRAM pin alone (1.2.3: 15).
+  The block still meets the macros' hold by itself.
+* The ``clk`` insertion delay is 216.8, 159.3 and 127.3 ps at SS, TT and FF,
+  within 1.2 ps of 1.2.3's, and ``axi_clk``'s within 0.5 ps (see "Clocks").
+  The ``clk`` pin loads the top's clock net with 13.88, 14.72 and 16.00 fF at
+  SS, TT and FF (1.2.3: 13.49, 14.34 and 15.63 fF): the pin drives eleven
+  buffers, where it drove nine. Balance the top against the new figures.
+* The block keeps 6.1 ps of hold at FF in both revisions (1.2.3: 6.2 ps),
+  the reserve for the top's flat timing. The ECO revision keeps 15.1 ps of
+  setup at the 515 ps budgets (1.2.3: 19.5 ps), and the base +15.1 ps at
+  515 ps (1.2.3: 17.8 ps).
+* ``axi_clk`` may arrive at most 6.8 ps after ``clk`` at FF (1.2.3:
+  7.4 ps) and up to 24.6 ps before it (1.2.3: 25.7 ps; see "Clocks").
+* The block draws 112.2 mW at TT on the workload (1.2.3: 112.2 mW), 3.89 mW
+  of it in the clock network. The worst static drop is 1.15%, at the far
+  store's middle row buffer (1.2.3: 1.17%).
+* The block holds 46 SLVT cells and their fillers (1.2.3: 44); the GDS, LEF
+  and netlist name them.
+* The timing models, abstract, netlist, DEF and SPEF are new, and the scan
+  chains keep their order. Replace all of them together.
+
+
+Changes in release 1.2.3, since release 1.2.2
+=============================================
 
 Release 1.2.3 has the RTL, the ports, the outline, the pin places, the
 constraints and the register tree's form of release 1.2.2. The SRAM clock
@@ -207,8 +240,8 @@ sits and in the mesh budgets they are signed off at.
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
    * - Sign-off
-     - f46
-     - f47
+     - f50
+     - f51
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -253,8 +286,8 @@ block's constraints declare both at their pins with no latency and no skew
 between them, and time the paths between them as ordinary paths, with 28 ps of
 setup and 8 ps of hold uncertainty. Deliver the two rising edges to the pins of
 each stop within the margins below. They are the worst slacks of the paths
-between the two clocks in mode ``func``, as the hand-off read-backs of runs f46
-and f47 timed them, the smaller of the two revisions at each corner. Setup on
+between the two clocks in mode ``func``, as the hand-off read-backs of runs f50
+and f51 timed them, the smaller of the two revisions at each corner. Setup on
 these paths has over 160 ps to spare, so hold binds.
 
 .. list-table::
@@ -265,14 +298,14 @@ these paths has over 160 ps to spare, so hold binds.
      - ``axi_clk`` may arrive later than ``clk`` by
      - ``axi_clk`` may arrive earlier than ``clk`` by
    * - SS
-     - 47.7 ps
-     - 50.6 ps
+     - 46.5 ps
+     - 48.1 ps
    * - TT
-     - 19.6 ps
-     - 35.3 ps
+     - 18.7 ps
+     - 33.8 ps
    * - FF
-     - 7.4 ps
-     - 25.7 ps
+     - 6.8 ps
+     - 24.6 ps
 
 These margins come on top of the 8 ps of hold uncertainty that the block
 already allows. Keep the skew between the pins within 8 ps and the margins stay
@@ -280,9 +313,9 @@ unused.
 
 Each pin drives one clock tree. The top balances the 64 stops against the mean
 arrival at each tree's registers, measured from the pin (clock report of run
-f46, *Joliet-XP own checks*, section "Clock report"). Release 1.1's figures
-stand beside them; release 1.2.2's (f40) were within 0.5 ps of these for
-``clk`` and 0.6 ps for ``axi_clk``.
+f50, *Joliet-XP own checks*, section "Clock report"). Release 1.1's figures
+stand beside them; release 1.2.3's (f46) were within 1.2 ps of these for
+``clk`` and 0.5 ps for ``axi_clk``.
 
 .. list-table:: Insertion delay, pin to registers
    :header-rows: 1
@@ -293,26 +326,28 @@ stand beside them; release 1.2.2's (f40) were within 0.5 ps of these for
      - ``axi_clk``, mean (least to most)
      - SRAM clocks, mean
    * - SS
-     - 215.6 ps (205.2 to 222.8); 1.1: 289.1
-     - 213.2 ps (208.6 to 217.0); 1.1: 293.7
-     - 147.5 ps; 1.1: 219.7
+     - 216.8 ps (205.3 to 225.2); 1.1: 289.1
+     - 212.7 ps (208.0 to 216.5); 1.1: 293.7
+     - 145.3 ps; 1.1: 219.7
    * - TT
-     - 158.6 ps (146.9 to 168.1); 1.1: 218.3
-     - 156.6 ps (152.8 to 159.2); 1.1: 211.5
-     - 115.2 ps; 1.1: 173.6
+     - 159.3 ps (145.6 to 170.1); 1.1: 218.3
+     - 156.2 ps (152.4 to 159.0); 1.1: 211.5
+     - 111.4 ps; 1.1: 173.6
    * - FF
-     - 126.9 ps (111.3 to 137.7); 1.1: 178.6
-     - 123.7 ps (120.3 to 125.8); 1.1: 164.3
-     - 98.7 ps; 1.1: 148.8
+     - 127.3 ps (112.0 to 139.5); 1.1: 178.6
+     - 123.4 ps (119.9 to 125.6); 1.1: 164.3
+     - 93.8 ps; 1.1: 148.8
 
 The SRAM clocks run through clock gates on a branch of their own, which starts
-at the pin beside the register tree's roots; its cells are SLVT, and each
-row's buffer stands at the row's inner column. They arrive 52.4 to 87.4 ps
-ahead of the registers' mean at SS, 28.1 to 62.5 ps at TT and 12.8 to
-47.5 ps at FF (1.2.2: 4.8 ps at least at FF). The top row of each store is
-mirrored, so that its clock pins lie beside their gates. The block repairs
-the macros' hold itself, so nothing is needed from the top. The SRAM clocks are not sinks of the tree that the top balances, and
-the ECO leaves the trees as they are.
+at the pin beside the register tree's roots: one root for the near store and
+one for each row of the far store, with their trunks on M6 and M7. Its cells
+are SLVT, and each row's buffer stands at the row's inner column. They arrive
+55.3 to 86.0 ps ahead of the registers' mean at SS, 32.3 to 62.3 ps at TT and
+18.3 to 48.2 ps at FF (1.2.3: 12.8 ps at least at FF). The top row of each
+store is mirrored, so that its clock pins lie beside their gates. The block
+repairs the macros' hold itself, so nothing is needed from the top. The SRAM
+clocks are not sinks of the tree that the top balances, and the ECO leaves the
+trees as they are.
 
 The ``clk`` tree is built by ``flow/clock_tree.tcl`` from the data flow. Every
 register has a leaf buffer over at most 28 registers; each clock gate is sized
@@ -321,8 +356,8 @@ share a branch buffer; and seven roots stand at the pin, each taking a group
 of branches that lie near each other, the far ones fewer. The tree is balanced
 level by level on its global routes, each cell by the latest leaf below it,
 with sizes that draw less the slower they are, so that the clock network
-draws 3.88 mW at TT on the workload (1.2.2: 3.78 mW, before the SLVT SRAM
-branches; 1.2.1: 4.40 mW; 1.1: 3.96 mW). ``make clock-stages``
+draws 3.89 mW at TT on the workload (1.2.3: 3.88 mW; 1.2.2: 3.78 mW, before
+the SLVT SRAM branches; 1.2.1: 4.40 mW; 1.1: 3.96 mW). ``make clock-stages``
 splits the mean insertion delay at SS as below (``runs/clock/``):
 
 .. list-table:: Where the ``clk`` insertion delay goes, mean at SS
@@ -332,42 +367,42 @@ splits the mean insertion delay at SS as below (``runs/clock/``):
    * - Part
      - Release 1.1 (f24)
      - Release 1.2 (f30)
-     - Release 1.2.3 (f46)
+     - Release 1.2.4 (f50)
      - Cells
    * - pin and its wire to the first cell
      - 15.7 ps
      - 24.7 ps
-     - 23.8 ps
+     - 24.4 ps
      - the port's driver, two roots (1.1) or nine (1.2)
    * - cells and wires above the gates
      - 170.8 ps
      - 116.3 ps
-     - 116.2 ps
+     - 116.4 ps
      - 3 to 7 buffer levels (1.1); a root and a branch (1.2)
    * - the gate and its input wire
      - 37.1 ps
      - 38.4 ps
-     - 36.0 ps
+     - 36.4 ps
      - ``ICGx1`` (1.1); ``ICGx1`` to ``ICGx8DC`` (1.2), with the plain
        ``ICGx2`` to ``ICGx5`` (1.2.2)
    * - below the gates, to the registers
      - 65.7 ps
      - 36.4 ps
-     - 39.5 ps
+     - 39.7 ps
      - a root and one or two leaf levels (1.1); one leaf (1.2)
    * - total, pin to registers
      - 289.1 ps
      - 215.7 ps
-     - 215.6 ps
+     - 216.8 ps
      -
 
 All but 484 registers are behind a clock gate; those have a level buffer in
-the gates' place. The pins load the top's clock net with 13.49 fF (``clk``)
-and 0.71 fF (``axi_clk``) at SS, 14.34 and 0.74 fF at TT, and 15.63 and
-0.79 fF at FF (the base's timing models of run f46); release 1.2.2 loaded
-13.56 and 0.71 fF at SS, release 1.2.1 14.18 and 0.73 fF, and release 1.1
-7.50 and 5.76 fF. The ``clk`` pin drives nine buffers in a row beside it, the
-tree's seven roots and the two SRAM roots, and the ``axi_clk`` pin one delay
+the gates' place. The pins load the top's clock net with 13.88 fF (``clk``)
+and 0.71 fF (``axi_clk``) at SS, 14.72 and 0.74 fF at TT, and 16.00 and
+0.79 fF at FF (the base's timing models of run f50); release 1.2.3 loaded
+13.49 and 0.71 fF at SS, release 1.2.2 13.56 and 0.71 fF, release 1.2.1 14.18 and 0.73 fF, and release 1.1
+7.50 and 5.76 fF. The ``clk`` pin drives eleven buffers in a row beside it,
+the tree's seven roots and the four SRAM roots, and the ``axi_clk`` pin one delay
 buffer.
 
 
@@ -453,13 +488,14 @@ block. Connect the top's bumps or its M9 grid to them. M8 and M9 carry no
 signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
-draws 112.2 mW at TT, 89.0 mW of it in the 18 SRAMs and 3.88 mW in the clock
-network (run f46), and the ECO revision 112.4 mW (run f47); release 1.2.2
-drew 112.1 mW, 3.78 mW of it in the clock network, release 1.2.1 112.6 mW
-and 4.40 mW, and release 1.1 112.3 mW and 3.96 mW. Its own static drop, fed
-from its pins, is 1.15% of the supply on VDD (8.1 mV) and 1.17% on VSS
-(8.2 mV) (run f46), at the row buffer of the far store's middle row, which
-stands in the gap between two rows of macros (1.2.2: 0.97%). The 3% limit
+draws 112.2 mW at TT, 89.0 mW of it in the 18 SRAMs and 3.89 mW in the clock
+network (run f50), and the ECO revision 112.4 mW (run f51); release 1.2.3
+drew 112.2 mW, 3.88 mW of it in the clock network, release 1.2.2 112.1 mW
+and 3.78 mW, release 1.2.1 112.6 mW and 4.40 mW, and release 1.1 112.3 mW
+and 3.96 mW. Its own static drop, fed from its pins, is 1.14% of the supply
+on VDD (8.0 mV) and 1.15% on VSS (8.1 mV) (run f50), at the row buffer of
+the far store's middle row, which stands in the gap between two rows of
+macros (1.2.3: 1.17%). The 3% limit
 covers the whole path from the bump, and the block's drop and the top's drop
 add, so the top's grid has the remaining 1.8% to the block's pins.
 

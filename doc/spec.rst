@@ -686,18 +686,23 @@ registers get level buffers in the gates' place. Five gates or level buffers sha
 branches that lie near each other, far branches weighing more. The tree is
 routed globally, priced as extraction prices it, and balanced level by level,
 from the roots to the leaves, by stepping cells to slower sizes until the
-latest leaf below each reaches the target: the latest gate's mean at the
-fastest sizes, or 220 ps at SS on the global routes if that is later. Each
-slower size also draws less, so the balance costs no power (release 1.2.2,
-runs t42 to t48). The macros' gates hang under one
-row buffer per row of macros and one root per store at the pin. The row
-buffer stands at the row's gates nearest the pin, in the column beside the
-core, whose macros take their data over the shortest wires; the roots, row
-buffers and gates of this branch are SLVT, since its long wires to the far
-store speed up less from SS to FF than the register tree's cells, and the
-macros must stay ahead of the registers at FF for their 50 ps hold (release
-1.2.3, run t52). These 44 cells and the fillers beside them are the block's only
-SLVT cells. ``axi_clk``
+latest leaf below each reaches the target: 2 ps past the latest gate's mean
+at the fastest sizes, or 220 ps at SS on the global routes if that is later,
+so that the latest gates' port registers do not end after the mean (release
+1.2.4, run t65). Each slower size also draws less, so the balance costs no
+power (release 1.2.2, runs t42 to t48). The macros' gates hang under one
+row buffer per row of macros. The row buffer stands at the row's gates
+nearest the pin, in the column beside the core, whose macros take their data
+over the shortest wires (release 1.2.3, run t52). The near store has one
+root at the pin; the far store, whose trunk runs 170 um from the pin, has a
+root at the pin for each row, so that no row's trunk carries the others'
+wire, and its trunks are kept on M6 and M7 (release 1.2.4, runs t57 to t65).
+The roots are ``BUFx12_SL``, which loads the port's weak driver half as much
+as ``BUFx24``. The roots, row buffers and gates of this branch are SLVT,
+since its long wires to the far store speed up less from SS to FF than the
+register tree's cells, and the macros must stay ahead of the registers at FF
+for their 50 ps hold. These 46 cells and the fillers beside them are the
+block's only SLVT cells. ``axi_clk``
 gets a tree of the same levels and a chain of delay buffers that brings its
 mean to that of ``clk``. *Joliet-XP runs*, t11 to t27, gives the trials behind
 this form.

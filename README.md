@@ -16,55 +16,78 @@ fill-bus pins on all four edges.
 
 ## Status
 
-This is release 1.2.3, at commit `e75d0d2`. It has the RTL of release 1.0,
+This is release 1.2.4, at commit `706c819`. It has the RTL of release 1.0,
 frozen at commit `ec502b7`, and the outline of 194.616 x 131.220 µm that the
 locked limits hold (`die_area_um2` at most 25,538 µm²). Release 1.2 replaced
 the layout tool's `clk` tree by one that `flow/clock_tree.tcl` builds from the
 data flow, release 1.2.1 took out the hold cells that the routed block no
-longer needs, and release 1.2.2 balanced the tree for power. Release 1.2.3
-works on the last open point of 1.2, the hold cells on the SRAMs' pins:
+longer needs, release 1.2.2 balanced the tree for power, and release 1.2.3
+made the SRAM clock branches SLVT. Release 1.2.4 closes the last open point
+of 1.2, the hold cells on the SRAMs' pins:
 
-* The SRAM clock branches are SLVT: the two roots at the pin, the six row
-  buffers and the 36 clock gates, with their fillers the block's only SLVT
-  cells (0.1%). Their long wires to the far store speed up less from SS to
-  FF than the register tree's cells, and SLVT takes about 2.5 ps a stage off
-  at FF.
-* Each row buffer of a store stands at the row's gates nearest the pin, in
-  the column beside the core, rather than at their centre. Those macros take
-  their data from the core over the shortest wires and need the earliest
-  clock, and the trunk from the pin now ends there.
-* The routed repairs read the constraints again once the extracted
-  parasitics are in, so that each port budget counts from the register that
-  sign-off takes for the mean clock arrival. The first record of the SLVT
-  branches (f42) had kept 3.8 ps of hold at FF on a flit input, where the
-  last repair had seen 6 ps.
+* The far store's three rows of macros each have a root at the clock pin,
+  stacked at the store's place in the row of roots, where one root drove a
+  shared trunk of 170 µm to all three. No row's trunk now carries the
+  others' wire and buffers. The near store, whose trunk reaches 96 µm, keeps
+  one root. These three roots each drive a single row buffer at the far end
+  of their trunk, the one exception to "no buffer above the gates drives a
+  single load" (*Joliet-XP runs*, t57 to t65).
+* The macro roots are `BUFx12_SL`, with half the input of `BUFx24`: the
+  clock port's driver is weak, and two more `BUFx24` inputs there made the
+  whole register tree 12 ps later at SS (run t58).
+* The trunks are kept on M6 and M7 by the router's per-net layer rule; left
+  free, one ran 88 µm on M5 and its row came 9.6 ps later at FF (run t61).
+* The register tree's balance target is at least 2 ps past the latest gate
+  at its fastest size. The latest gates are the north input's and the fill
+  bus's, whose registers take the flits from the ports, and the input ports'
+  hold counts from the mean: with 1.1 ps of room, the HB cells rose to 2,040
+  (run t64); with 2 ps, 1,821 (run t65).
 
-Two layouts are built from this repository: the base block (run r14), and
-the late ECO on it (run e12), which moves device port 1 to the north edge and
+Two layouts are built from this repository: the base block (run r15), and
+the late ECO on it (run e13), which moves device port 1 to the north edge and
 raises the mesh budgets to 515 ps. `make signoff` from a clean checkout with
 an empty HOME rebuilt both, and the sign-off command with its release bars
-gave SIGNOFF PASS for the base (run f46) and for the ECO (run f47), with the
-figures that the record runs f44 and f45 wrote to `runs/signoff.csv`. The
+gave SIGNOFF PASS for the base (run f50) and for the ECO (run f51), with the
+figures that the record runs f48 and f49 wrote to `runs/signoff.csv`. The
 own checks (11 of 11), the ECO checks and the hand-off passed with them. The
 clones had no lock folder beside them, so their lock check was not
 applicable; `signoff lock` in the checkout gives LOCK PASS. Every figure
-below comes from f44 to f47 (*Joliet-XP runs*, `runs/runs.rst`) and from
+below comes from f48 to f51 (*Joliet-XP runs*, `runs/runs.rst`) and from
 `make clock-stages`, `make clock-power` and `make hold-report` on the same
 layouts (`runs/clock/`, `runs/hold/`). Later commits change documents only.
 
-Release 1.2.2 is commit `3a32f87` (runs f38 to f41), release 1.2.1 is commit
-`8d395f9` (runs f32 to f35), release 1.2 is commit `5d1b346` (runs f28 to
-f31), release 1.1 is commit `de1da9e` (runs f22 to f25), and release 1.0 is
-commit `faff017` (runs f14 to f17). To rebuild any of them, check out its
-commit and run `make signoff`.
+Release 1.2.3 is commit `e75d0d2` (runs f44 to f47), release 1.2.2 is commit
+`3a32f87` (runs f38 to f41), release 1.2.1 is commit `8d395f9` (runs f32 to
+f35), release 1.2 is commit `5d1b346` (runs f28 to f31), release 1.1 is
+commit `de1da9e` (runs f22 to f25), and release 1.0 is commit `faff017`
+(runs f14 to f17). To rebuild any of them, check out its commit and run
+`make signoff`.
 
 The hand-off folders are `build/handoff/base` and `build/handoff/eco`, each
-with a manifest (section "Hand-off views" below), and the manifests of f46
-and f47 are in `runs/handoff/`. How to build the block into the die, and what
-changed for the integrator since 1.2.2, is in
+with a manifest (section "Hand-off views" below), and the manifests of f50
+and f51 are in `runs/handoff/`. How to build the block into the die, and what
+changed for the integrator since 1.2.3, is in
 [doc/integration.rst](doc/integration.rst).
 
-Closed since release 1.2.2:
+Closed since release 1.2.3:
+
+* The hold cells on macro pins. No hold cell drives a macro pin alone in the
+  base or in the ECO (1.2.3: 15 and 14; 1.1: 65). The macros lead the `clk`
+  register mean by 55.3 to 86.0 ps at SS, 32.3 to 62.3 ps at TT and 18.3 to
+  48.2 ps at FF (1.2.3: 52.4 to 87.4, 28.1 to 62.5 and 12.8 to 47.5 ps), and
+  the far store's rows by 18.3 ps at least at FF (1.2.3: 12.8). Release 1.2's
+  fourth target is met, and with it all seven of its targets, the second
+  with the named exceptions of the three far macro roots and the `axi_clk`
+  delay chain (below).
+* The delay cells stay below 1.1's: 1,821 (119.5 µm²) in the base and 1,752
+  (115.6 µm²) in the ECO (1.2.3: 1,792 and 1,662; 1.1: 1,923 and 1,888). The
+  flit inputs' worst hold at FF is +6.1 and +6.4 ps (hold report; 1.1: +6.4
+  and +6.7 ps).
+* The clock network draws 3.89 mW at TT on the workload in both layouts
+  (1.2.3: 3.88 mW, 1.1: 3.96 mW), with 472 clock buffers in 119.5 µm², 135
+  gates in 75.7 µm² and 24,267 µm of clock wire.
+
+Closed in release 1.2.3, since 1.2.2:
 
 * The SRAM clocks' lead at FF, and most of the hold cells on macro pins. The
   macros now lead the `clk` register mean by 52.4 to 87.4 ps at SS, 28.1 to
@@ -72,8 +95,8 @@ Closed since release 1.2.2:
   and 4.8 to 36.7 ps). The hold cells that drive macro pins alone fell from
   89 to 15 in the base and from 85 to 14 in the ECO (1.1: 65); the delay
   cells in all from 1,885 to 1,792 (116.2 µm²) in the base and from 1,823 to
-  1,662 (108.4 µm²) in the ECO (runs t52 and t54). The 15 left are an open
-  item below.
+  1,662 (108.4 µm²) in the ECO (runs t52 and t54). Release 1.2.4 took out
+  the 15 left.
 * The routed block's hold reserve: 6.2 ps at FF in sign-off in the base and
   in the ECO (1.2.2: 5.8 and 6.0 ps), and the flit inputs' worst hold at FF
   6.4 and 6.5 ps (hold report; 1.1: 6.4 and 6.7 ps) (run t54).
@@ -130,47 +153,48 @@ Closed in release 1.2, since 1.1:
   the hold report has the project's style.
 
 Base block, before and after (1.1 from f24, 1.2 from f30, 1.2.1 from f34,
-1.2.2 from f40, 1.2.3 from f46, and the reports on the same layouts):
+1.2.2 from f40, 1.2.3 from f46, 1.2.4 from f50, and the reports on the same
+layouts):
 
-| Figure | 1.1 base (f24) | 1.2 base (f30) | 1.2.1 base (f34) | 1.2.2 base (f40) | 1.2.3 base (f46) |
-|---|---|---|---|---|---|
-| `clk` insertion at SS, least to most | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 | 215.8 ps, 209.0 to 225.5 | 216.1 ps, 206.4 to 223.2 | 215.6 ps, 205.2 to 222.8 |
-| `clk` insertion at TT, least to most | 218.3 ps, 210.2 to 226.3 | 158.2 ps, 147.8 to 169.2 | 158.2 ps, 147.8 to 169.5 | 158.7 ps, 147.9 to 167.2 | 158.6 ps, 146.9 to 168.1 |
-| `clk` insertion at FF, least to most | 178.6 ps, 169.9 to 188.5 | 126.4 ps, 113.6 to 138.7 | 126.4 ps, 113.6 to 138.9 | 126.8 ps, 112.0 to 136.9 | 126.9 ps, 111.3 to 137.7 |
-| `axi_clk` insertion at SS, TT, FF | 293.7, 211.5, 164.3 ps | 214.7, 157.9, 125.0 ps | 214.6, 157.8, 124.9 ps | 212.6, 156.2, 123.4 ps | 213.2, 156.6, 123.7 ps |
-| `axi_clk` spread at SS, TT, FF | 2.8, 4.6, 4.9 ps | 7.7, 6.0, 5.2 ps | 7.7, 6.0, 5.2 ps | 8.7, 6.6, 5.8 ps | 8.4, 6.4, 5.5 ps |
-| `clk` buffer levels above and below the gates | 3 to 7 above (4 for 7,699 registers), 0 to 3 below | 2 above (root, branch), 1 below (leaf); 4 and none for the 484 ungated registers | the same | the same | the same |
-| Clock gates by kind | 96 `ICGx1` over the registers | 79 DC, 17 `ICGx1` and `ICGx2` | the same | 50 DC, 46 plain `ICGx1` to `ICGx5` | 52 DC, 44 plain; the SRAMs' 36 gates SLVT |
-| Clock buffers, their area | 599, 153.9 µm² | 520, 162.8 µm² | the same | 470, 119.9 µm² | 470, 119.2 µm² |
-| Clock gates, their area | 135, 51.2 µm² | 135, 87.1 µm² | the same | 135, 74.9 µm² | 135, 75.7 µm² |
-| Clock wire, routed | 23,991 µm | 24,651 µm | 24,651 µm | 24,022 µm | 24,011 µm |
-| Clock network power, workload power at TT | 3.96 mW, 112.3 mW | 4.40 mW, 113.0 mW | 4.40 mW, 112.6 mW | 3.78 mW, 112.1 mW | 3.88 mW, 112.2 mW |
-| SRAM clocks' lead on the register mean, SS and FF | 46.8 to 100.2 ps, 7.8 to 59.9 ps | 20.1 to 63.0 ps, -3.7 to 35.9 ps | 20.3 to 63.0 ps, -3.6 to 35.9 ps | 28.8 to 64.1 ps, 4.8 to 36.7 ps | 52.4 to 87.4 ps, 12.8 to 47.5 ps |
-| Hold delay cells (HB*), area | 1,923, 129 µm² | 2,354, 158 µm² | 1,778, 116 µm² | 1,885, 121 µm² | 1,792, 116 µm² |
-| The same with the repair's buffers | 2,189, 152 µm² | 3,148, 225 µm² | 2,054, 139 µm² | 2,118, 141 µm² | 2,028, 138 µm² |
-| Hold cells that drive macro pins only | 65 | 361 | 149 | 89 | 15 |
-| Flit inputs' worst hold at FF (hold report) | +6.4 ps | +7.3 ps | +7.0 ps | +5.9 ps | +6.4 ps |
-| Routed cells | 34,341 | 35,194 | 34,199 | 34,311 | 34,286 |
-| Standard-cell area | 6,046 µm² | 6,173 µm² | 6,095 µm² | 6,051 µm² | 6,068 µm² |
-| Routed utilization (target 47%) | 46.2% | 46.7% | 46.4% | 46.2% | 46.3% |
-| Setup at SS | +56.2 ps (425 ps), +8.2 ps at 515 ps (timing-515) | +53.3 ps (425 ps), +11.9 ps at 515 ps (timing-515) | +52.3 ps (425 ps), +14.5 ps at 515 ps (timing-515) | +69.7 ps (425 ps), +11.6 ps at 515 ps (timing-515) | +107.2 ps (425 ps), +17.8 ps at 515 ps (timing-515) |
-| Hold at SS, FF | +16.6, +6.1 ps | +17.8, +5.8 ps | +16.6, +6.0 ps | +15.6, +5.8 ps | +8.5, +6.2 ps |
+| Figure | 1.1 base (f24) | 1.2 base (f30) | 1.2.1 base (f34) | 1.2.2 base (f40) | 1.2.3 base (f46) | 1.2.4 base (f50) |
+|---|---|---|---|---|---|---|
+| `clk` insertion at SS, least to most | 289.1 ps, 280.0 to 297.2 | 215.7 ps, 208.6 to 225.1 | 215.8 ps, 209.0 to 225.5 | 216.1 ps, 206.4 to 223.2 | 215.6 ps, 205.2 to 222.8 | 216.8 ps, 205.3 to 225.2 |
+| `clk` insertion at TT, least to most | 218.3 ps, 210.2 to 226.3 | 158.2 ps, 147.8 to 169.2 | 158.2 ps, 147.8 to 169.5 | 158.7 ps, 147.9 to 167.2 | 158.6 ps, 146.9 to 168.1 | 159.3 ps, 145.6 to 170.1 |
+| `clk` insertion at FF, least to most | 178.6 ps, 169.9 to 188.5 | 126.4 ps, 113.6 to 138.7 | 126.4 ps, 113.6 to 138.9 | 126.8 ps, 112.0 to 136.9 | 126.9 ps, 111.3 to 137.7 | 127.3 ps, 112.0 to 139.5 |
+| `axi_clk` insertion at SS, TT, FF | 293.7, 211.5, 164.3 ps | 214.7, 157.9, 125.0 ps | 214.6, 157.8, 124.9 ps | 212.6, 156.2, 123.4 ps | 213.2, 156.6, 123.7 ps | 212.7, 156.2, 123.4 ps |
+| `axi_clk` spread at SS, TT, FF | 2.8, 4.6, 4.9 ps | 7.7, 6.0, 5.2 ps | 7.7, 6.0, 5.2 ps | 8.7, 6.6, 5.8 ps | 8.4, 6.4, 5.5 ps | 8.5, 6.6, 5.7 ps |
+| `clk` buffer levels above and below the gates | 3 to 7 above (4 for 7,699 registers), 0 to 3 below | 2 above (root, branch), 1 below (leaf); 4 and none for the 484 ungated registers | the same | the same | the same | the same |
+| Clock gates by kind | 96 `ICGx1` over the registers | 79 DC, 17 `ICGx1` and `ICGx2` | the same | 50 DC, 46 plain `ICGx1` to `ICGx5` | 52 DC, 44 plain; the SRAMs' 36 gates SLVT | 52 DC, 44 plain; the SRAMs' 36 gates SLVT |
+| Clock buffers, their area | 599, 153.9 µm² | 520, 162.8 µm² | the same | 470, 119.9 µm² | 470, 119.2 µm² | 472, 119.5 µm² |
+| Clock gates, their area | 135, 51.2 µm² | 135, 87.1 µm² | the same | 135, 74.9 µm² | 135, 75.7 µm² | 135, 75.7 µm² |
+| Clock wire, routed | 23,991 µm | 24,651 µm | 24,651 µm | 24,022 µm | 24,011 µm | 24,267 µm |
+| Clock network power, workload power at TT | 3.96 mW, 112.3 mW | 4.40 mW, 113.0 mW | 4.40 mW, 112.6 mW | 3.78 mW, 112.1 mW | 3.88 mW, 112.2 mW | 3.89 mW, 112.2 mW |
+| SRAM clocks' lead on the register mean, SS and FF | 46.8 to 100.2 ps, 7.8 to 59.9 ps | 20.1 to 63.0 ps, -3.7 to 35.9 ps | 20.3 to 63.0 ps, -3.6 to 35.9 ps | 28.8 to 64.1 ps, 4.8 to 36.7 ps | 52.4 to 87.4 ps, 12.8 to 47.5 ps | 55.3 to 86.0 ps, 18.3 to 48.2 ps |
+| Hold delay cells (HB*), area | 1,923, 129 µm² | 2,354, 158 µm² | 1,778, 116 µm² | 1,885, 121 µm² | 1,792, 116 µm² | 1,821, 120 µm² |
+| The same with the repair's buffers | 2,189, 152 µm² | 3,148, 225 µm² | 2,054, 139 µm² | 2,118, 141 µm² | 2,028, 138 µm² | 2,069, 142 µm² |
+| Hold cells that drive macro pins only | 65 | 361 | 149 | 89 | 15 | 0 |
+| Flit inputs' worst hold at FF (hold report) | +6.4 ps | +7.3 ps | +7.0 ps | +5.9 ps | +6.4 ps | +6.1 ps |
+| Routed cells | 34,341 | 35,194 | 34,199 | 34,311 | 34,286 | 34,354 |
+| Standard-cell area | 6,046 µm² | 6,173 µm² | 6,095 µm² | 6,051 µm² | 6,068 µm² | 6,053 µm² |
+| Routed utilization (target 47%) | 46.2% | 46.7% | 46.4% | 46.2% | 46.3% | 46.2% |
+| Setup at SS | +56.2 ps (425 ps), +8.2 ps at 515 ps (timing-515) | +53.3 ps (425 ps), +11.9 ps at 515 ps (timing-515) | +52.3 ps (425 ps), +14.5 ps at 515 ps (timing-515) | +69.7 ps (425 ps), +11.6 ps at 515 ps (timing-515) | +107.2 ps (425 ps), +17.8 ps at 515 ps (timing-515) | +74.2 ps (425 ps), +15.1 ps at 515 ps (timing-515) |
+| Hold at SS, FF | +16.6, +6.1 ps | +17.8, +5.8 ps | +16.6, +6.0 ps | +15.6, +5.8 ps | +8.5, +6.2 ps | +9.5, +6.1 ps |
 
 ECO, before and after (the clock trees are the base's):
 
-| Figure | 1.1 ECO (f25) | 1.2 ECO (f31) | 1.2.1 ECO (f35) | 1.2.2 ECO (f41) | 1.2.3 ECO (f47) |
-|---|---|---|---|---|---|
-| `clk` insertion at SS, FF | the base's | 215.8, 126.4 ps | the base's | the base's | the base's |
-| Clock network power, workload power at TT | 3.96 mW, 112.4 mW | 4.40 mW, 112.9 mW | 4.40 mW, 112.6 mW | 3.78 mW, 112.2 mW | 3.88 mW, 112.4 mW |
-| Hold delay cells (HB*), area | 1,888, 127 µm² | 2,475, 166 µm² | 1,794, 116 µm² | 1,823, 118 µm² | 1,662, 108 µm² |
-| Hold cells that drive macro pins only | | | 161 | 85 | 14 |
-| Flit inputs' worst hold at FF (hold report) | +6.7 ps | +7.2 ps | +6.8 ps | +6.0 ps | +6.5 ps |
-| Routed cells | 34,494 | 35,296 | 34,401 | 34,337 | 34,388 |
-| Standard-cell area | 6,059 µm² | 6,179 µm² | 6,111 µm² | 6,054 µm² | 6,078 µm² |
-| Routed utilization (target 47%) | 46.3% | 46.8% | 46.5% | 46.3% | 46.4% |
-| Setup at SS | +8.3 ps (515 ps) | +11.9 ps (515 ps) | +17.9 ps (515 ps) | +12.2 ps (515 ps) | +19.5 ps (515 ps) |
-| Hold at SS, FF | +15.6, +6.1 ps | +15.4, +6.2 ps | +12.2, +6.1 ps | +15.6, +6.0 ps | +10.3, +6.2 ps |
-| ECO changes | 534 of 36,375 (1.47%) | 487 of 37,228 (1.31%) | 693 of 36,233 (1.91%) | 431 of 36,343 (1.19%) | 575 of 36,318 (1.58%) |
+| Figure | 1.1 ECO (f25) | 1.2 ECO (f31) | 1.2.1 ECO (f35) | 1.2.2 ECO (f41) | 1.2.3 ECO (f47) | 1.2.4 ECO (f51) |
+|---|---|---|---|---|---|---|
+| `clk` insertion at SS, FF | the base's | 215.8, 126.4 ps | the base's | the base's | the base's | the base's |
+| Clock network power, workload power at TT | 3.96 mW, 112.4 mW | 4.40 mW, 112.9 mW | 4.40 mW, 112.6 mW | 3.78 mW, 112.2 mW | 3.88 mW, 112.4 mW | 3.89 mW, 112.4 mW |
+| Hold delay cells (HB*), area | 1,888, 127 µm² | 2,475, 166 µm² | 1,794, 116 µm² | 1,823, 118 µm² | 1,662, 108 µm² | 1,752, 116 µm² |
+| Hold cells that drive macro pins only | | | 161 | 85 | 14 | 0 |
+| Flit inputs' worst hold at FF (hold report) | +6.7 ps | +7.2 ps | +6.8 ps | +6.0 ps | +6.5 ps | +6.4 ps |
+| Routed cells | 34,494 | 35,296 | 34,401 | 34,337 | 34,388 | 34,362 |
+| Standard-cell area | 6,059 µm² | 6,179 µm² | 6,111 µm² | 6,054 µm² | 6,078 µm² | 6,055 µm² |
+| Routed utilization (target 47%) | 46.3% | 46.8% | 46.5% | 46.3% | 46.4% | 46.3% |
+| Setup at SS | +8.3 ps (515 ps) | +11.9 ps (515 ps) | +17.9 ps (515 ps) | +12.2 ps (515 ps) | +19.5 ps (515 ps) | +15.1 ps (515 ps) |
+| Hold at SS, FF | +15.6, +6.1 ps | +15.4, +6.2 ps | +12.2, +6.1 ps | +15.6, +6.0 ps | +10.3, +6.2 ps | +10.4, +6.1 ps |
+| ECO changes | 534 of 36,375 (1.47%) | 487 of 37,228 (1.31%) | 693 of 36,233 (1.91%) | 431 of 36,343 (1.19%) | 575 of 36,318 (1.58%) | 427 of 36,386 (1.17%) |
 
 The clock network power is the sign-off's clock group (clock buffers, gates
 and nets) on the workload at TT. It rose by 0.44 mW in 1.2, whose gates were
@@ -180,28 +204,19 @@ of 1.2.3 add 0.10 mW.
 
 Open items:
 
-* 15 hold cells in the base (14 in the ECO) still drive macro pins
-  alone, where release 1.2's target asked for none: 10 on `u_ram_meta` of
-  `u_store0` (6 of them on read-address pins fed by `u_store0.read_txnid`),
-  4 on data pins of `u_ram_b0_hi` and one write enable of `u_ram_b1_lo`.
-  These macros lead the register mean by 14.7 to 27.3 ps at FF, and their
-  data paths are the block's shortest. The `read_txnid` registers' leaf is
-  3.8 ps after the mean at SS but 6.6 ps before it at FF: the 126 leaves
-  under the three roots that the balance slows most come out 6.5 to 9.5 ps
-  early at FF on average against the mean scaled from SS (r14), since the
-  cells that slow a branch speed up more from SS to FF than the far
-  branches' wires do. Stronger roots and branches did not change that (runs
-  t55 and t56). A balance that holds FF as well is the next step. The
-  macros' hold is met at every corner.
 * The top row of each store is mirrored top to bottom (`MX`, `R180`), where
   the first floorplan placed every macro of a store alike (R0 east, MY west).
   The pins still face the router, and *Joliet-XP specification*, section
   "Floorplan", gives the reason; the floorplan check holds the new
   orientations.
-* The `clk` registers spread 17.6 ps at SS in the base (205.2 to 222.8),
-  within 20 ps, and 26.4 ps at FF. The far register groups, which set the
-  tree's target, are port registers clocked after the mean, and the port
-  budgets count from the mean; their inputs keep most of the hold cells.
+* The `clk` registers spread 19.9 ps at SS in the base (205.3 to 225.2),
+  within 20 ps by 0.1 ps, and 27.5 ps at FF. The far register groups, which
+  set the tree's target, are port registers clocked after the mean, and the
+  port budgets count from the mean; their inputs keep most of the hold
+  cells. With 1.1 ps of room past the latest gate the spread was 20.7 ps
+  (run t64); the 2 ps of release 1.2.4 (run t65) gave 19.9 ps.
+* Three macro roots each drive a single row buffer, the named exception to
+  release 1.2's second target (above, and *Joliet-XP runs*, t57 to t65).
 * `axi_clk` keeps a chain of six `BUFx2` delay buffers ahead of its root,
   after its tree took the levels of the `clk` tree: its 80 registers sit 20
   to 45 µm from its pin. With them, eight `axi_clk` buffers drive a single
@@ -227,38 +242,38 @@ run f01).
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and 28/8 ps of uncertainty, and
-hold is also checked at FF. The 1.2.3 columns come from run f46 on the routed
-run r14 and from run f47 on the ECO e12, and the 1.1 column from runs f24 and
+hold is also checked at FF. The 1.2.4 columns come from run f50 on the routed
+run r15 and from run f51 on the ECO e13, and the 1.1 column from runs f24 and
 f25 (*Joliet-XP runs*, in `runs/runs.rst`), with the project's own checks on
 the same databases. Where the 1.1 column gives two figures, the second is the
-ECO's. Releases 1.2 to 1.2.2 are in the tables of the section above.
+ECO's. Releases 1.2 to 1.2.3 are in the tables of the section above.
 
-| Target | Specification | 1.1 (f24, f25) | 1.2.3 base (f46) | 1.2.3 ECO (f47) |
+| Target | Specification | 1.1 (f24, f25) | 1.2.4 base (f50) | 1.2.4 ECO (f51) |
 |---|---|---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +56.2 ps; +8.3 ps at 515 ps | setup +107.2 ps | setup +19.5 ps (at 515 ps) |
-| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk`, tree means 2.4 ps apart at SS (clock report) | timed with `clk` |
-| `clk` insertion delay (release 1.2 target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 215.6 ps, 205.2 to 222.8 (17.6 ps) | the base's tree |
-| Clock network power (release 1.2 target) | below 1.1's at TT on the workload | 3.96 mW | 3.88 mW | 3.88 mW |
-| Scan shift | 100 MHz, mode `shift` | setup +5.52 ns | setup +5.50 ns | setup +5.50 ns |
-| Hold | no violation at SS and FF | +16.6 and +6.1 ps; +15.6 and +6.1 ps | +8.5 ps (SS), +6.2 ps (FF) | +10.3 ps (SS), +6.2 ps (FF) |
-| Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +8.2 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +17.8 ps (timing-515) | met at 515 ps |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS with OCV | setup +56.2 ps; +8.3 ps at 515 ps | setup +74.2 ps | setup +15.1 ps (at 515 ps) |
+| Configuration clock `axi_clk` | 530 MHz, divided and synchronous | timed with `clk`, tree means 4.5 ps apart at SS | timed with `clk`, tree means 4.2 ps apart at SS (clock report) | timed with `clk` |
+| `clk` insertion delay (release 1.2 target) | at most 220 ps at SS, spread within 20 ps | 289.1 ps, 280.0 to 297.2 | 216.8 ps, 205.3 to 225.2 (19.9 ps) | the base's tree |
+| Clock network power (release 1.2 target) | below 1.1's at TT on the workload | 3.96 mW | 3.89 mW | 3.89 mW |
+| Scan shift | 100 MHz, mode `shift` | setup +5.52 ns | setup +5.49 ns | setup +5.49 ns |
+| Hold | no violation at SS and FF | +16.6 and +6.1 ps; +15.6 and +6.1 ps | +9.5 ps (SS), +6.1 ps (FF) | +10.4 ps (SS), +6.1 ps (FF) |
+| Mesh port budgets | 425 ps, 515 ps after the ECO | met, and +8.2 ps at 515 ps (timing-515) | met at 425 ps, and at 515 ps with +15.1 ps (timing-515) | met at 515 ps |
 | Device, fill and AXI4-Lite budgets | 380, 425 and 755 ps | met | met | met |
-| Port-register spread | 5% of the period or 30 ps | 14.1 ps (SS, clock report) | 16.5 ps at SS, 24.6 ps at FF (clock report) | met (sign-off clocks) |
-| SRAM clocks ahead of the register mean (own check) | at least 0 ps at every corner | 46.8 ps (SS), 7.8 ps (FF) at least | 52.4 ps (SS), 28.1 ps (TT), 12.8 ps (FF) at least | the base's tree |
+| Port-register spread | 5% of the period or 30 ps | 14.1 ps (SS, clock report) | 19.9 ps at SS, 26.4 ps at FF (clock report) | met (sign-off clocks) |
+| SRAM clocks ahead of the register mean (own check) | at least 0 ps at every corner | 46.8 ps (SS), 7.8 ps (FF) at least | 55.3 ps (SS), 32.3 ps (TT), 18.3 ps (FF) at least | the base's tree |
 | Device port 1 pins | west, then the west half of the north edge | west; north, 46 to 96 µm | west edge | north edge, 46 to 96 µm, same order (eco-pin-order) |
-| ECO changes | at most 4% of instances, no logic, clock tree frozen | 534 cells (1.47%) |  | 575 cells (1.58%), frozen ports, logic and clock tree pass |
+| ECO changes | at most 4% of instances, no logic, clock tree frozen | 534 cells (1.47%) | | 427 cells (1.17%), frozen ports, logic and clock tree pass |
 | ECO equivalence | proved equal to the frozen RTL | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass |
 | Outline | about 3:2, long sides north and south | 194.616 x 131.220 µm (1.48 to 1) | the same | the same |
-| Utilization | 47% | 46.2% routed; 46.3% | 46.3% routed | 46.4% |
+| Utilization | 47% | 46.2% routed; 46.3% | 46.2% routed | 46.3% |
 | Pin sides and macro orientation | by interface, stores R0 east and MY west | as specified | pin sides as specified; the top row of each store mirrored top to bottom, pins still facing the router (floorplan check) | the same |
 | Signal layers | M1 to M7 | M2 to M7, nothing above | the same | the same |
-| SLVT share | at most 32% of cells | 0% | 0.1% (the 44 cells of the SRAM clock branches) | 0.1% |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 1.25% (VDD), 1.25% (VSS) | 1.15% (VDD), 1.17% (VSS) | 1.15% (VDD), 1.17% (VSS) |
+| SLVT share | at most 32% of cells | 0% | 0.1% (the 46 cells of the SRAM clock branches) | 0.1% |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.25% (VDD), 1.25% (VSS) | 1.14% (VDD), 1.15% (VSS) | 1.14% (VDD), 1.15% (VSS) |
 | Mesh output rate | one flit a cycle | 1.000 | 1.000 | 1.000 |
 | Device port rate | one line per four cycles | 1.000 | 1.000 | 1.000 |
 | Inject port rate, whole stop | one flit a cycle each, six in all (registered L2) | 1.000, 6.000 | 1.000, 6.000 | 1.000, 6.000 |
 | Hop latency without contention | at most four cycles | three cycles | three cycles (bench run back_to_back) | the same |
-| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 34,341 routed | 26,625 synthesized, 34,286 routed | 34,388 routed |
+| Size | about 47,000 cells (ceiling 94,000), corrected to about 27,000 | 26,625 synthesized, 34,341 routed | 26,625 synthesized, 34,354 routed | 34,362 routed |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100%, three points excluded with reasons | the same |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
 | Gate-level bench | every run from random starts | 24 of 24 | 24 of 24 | 24 of 24 |
