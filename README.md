@@ -210,7 +210,7 @@ Open items:
   "Floorplan", gives the reason; the floorplan check holds the new
   orientations.
 * The `clk` registers spread 19.9 ps at SS in the base (205.3 to 225.2),
-  within 20 ps by 0.1 ps, and 27.5 ps at FF. The far register groups, which
+  within 20 ps by 0.1 ps, and 27.4 ps at FF. The far register groups, which
   set the tree's target, are port registers clocked after the mean, and the
   port budgets count from the mean; their inputs keep most of the hold
   cells. With 1.1 ps of room past the latest gate the spread was 20.7 ps
