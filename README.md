@@ -30,8 +30,8 @@ of 1.2, the hold cells on the SRAMs' pins:
   shared trunk of 170 µm to all three. No row's trunk now carries the
   others' wire and buffers. The near store, whose trunk reaches 96 µm, keeps
   one root. These three roots each drive a single row buffer at the far end
-  of their trunk, the one exception to "no buffer above the gates drives a
-  single load" (*Joliet-XP runs*, t57 to t65).
+  of their trunk, an exception to "no buffer above the gates drives a single
+  load" beside the `axi_clk` delay chain (*Joliet-XP runs*, t57 to t65).
 * The macro roots are `BUFx12_SL`, with half the input of `BUFx24`: the
   clock port's driver is weak, and two more `BUFx24` inputs there made the
   whole register tree 12 ps later at SS (run t58).
