@@ -33,7 +33,12 @@ flow_source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Read the design; the macro stays a cell of its Liberty
-set sources [concat rtl/jx_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/jx_pkg.sv]]]
+# SYNTH_RTL_DIR names another copy of the RTL, such as the ECO's patched one.
+set rtl_dir rtl
+if {[info exists env(SYNTH_RTL_DIR)]} {
+  set rtl_dir $env(SYNTH_RTL_DIR)
+}
+set sources [concat $rtl_dir/jx_pkg.sv [lsort [lsearch -all -inline -not [glob $rtl_dir/*.sv] $rtl_dir/jx_pkg.sv]]]
 if {$depth eq ""} {
   puts "synth: DEPTH as the RTL sets it, into $out_dir"
   read_rtl -top joliet_xp $sources

@@ -20,17 +20,22 @@ EQCHECK_JOB = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) bash tools/eqcheck.sh
 
 SYNTH_INPUTS = $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl
 
-# Synthesize into folder $(1), with DEPTH $(2) or else as the RTL sets it
+# Synthesize into folder $(1), with DEPTH $(2) or else as the RTL sets it, and
+# the environment settings $(3)
 define synthesize
 	@mkdir -p $(1)
 	@echo "synthesis: DEPTH $(or $(2),from the RTL), mesh budget $(SYNTH_MESH_BUDGET_PS) ps, log in $(1)/synth.log"
-	@MESH_BUDGET_PS=$(SYNTH_MESH_BUDGET_PS) $(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
+	@$(3) MESH_BUDGET_PS=$(SYNTH_MESH_BUDGET_PS) $(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
 		|| { tail -n 30 $(1)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)|FLOW-04[0-6]' $(1)/synth.log || true
 endef
 
 $(BUILD)/synth/joliet_xp.v: $(SYNTH_INPUTS)
 	$(call synthesize,$(BUILD)/synth,)
+
+# Synthesis of the release 1.4 RTL, the write-strobe patch applied to a copy
+$(BUILD)/strobe/synth/joliet_xp.v: $(BUILD)/strobe/design.json constraints/func.sdc tools/synth.tcl
+	$(call synthesize,$(BUILD)/strobe/synth,,SYNTH_RTL_DIR=$(BUILD)/strobe/rtl)
 
 $(BUILD)/synth_depth5/joliet_xp.v: $(SYNTH_INPUTS)
 	$(call synthesize,$(BUILD)/synth_depth5,5)
