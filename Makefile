@@ -33,13 +33,13 @@ define run_stage
 	log=$(or $(4),$(FLOW))/logs/$(1)$(2).log; \
 	$(3) $(PNR) -exit flow/$(1).tcl > $$log 2>&1 \
 		|| { tail -n 40 $$log; echo "flow: $(1) failed, log in $$log"; exit 1; }; \
-	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|clock power|route|fill|final|eco)' $$log || true; \
+	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|clock power|route|fill|final|eco|spares)' $$log || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1)$(2) $$seconds s" >> $(or $(4),$(FLOW))/logs/times.txt; \
 	echo "flow: $(1)$(2) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
+.PHONY: synth floorplan pdn place spares ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
 	eco signoff-eco eco-checks handoff handoff-wrong hold-report clock-stages clock-power
@@ -72,7 +72,13 @@ $(FLOW)/reports/timing_%.rpt: $(FLOW)/6_place.odb flow/report_timing.tcl $(FLOW_
 # Clock tree, routing and the final views
 LATE_COMMON := $(FLOW_COMMON) flow/corners.tcl tools/hooks/repair.tcl $(FLOW_SDC)
 
-$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/clock_tree.tcl tools/hooks/clock_tree.tcl tools/hooks/trunks.tcl $(LATE_COMMON)
+# Spare cells, placed and fixed before the clock tree
+$(FLOW)/6_spares.odb $(FLOW)/6_spares.def &: $(FLOW)/6_place.odb flow/spares.tcl $(FLOW_COMMON)
+	$(call run_stage,spares)
+
+spares: $(FLOW)/6_spares.odb
+
+$(FLOW)/7_cts.odb: $(FLOW)/6_spares.odb flow/clock_tree.tcl tools/hooks/clock_tree.tcl tools/hooks/trunks.tcl $(LATE_COMMON)
 	$(call run_stage,clock_tree)
 
 $(FLOW)/8_route.odb: $(FLOW)/7_cts.odb flow/global_route.tcl $(LATE_COMMON)

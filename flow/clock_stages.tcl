@@ -73,14 +73,20 @@ proc walk_tree {port} {
       set master [[$inst getMaster] getName]
       set kind [cell_kind $master]
       if {$kind eq "sink" || ($kind eq "gate" && [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK])} {
-        dict set sinks $name/[[$iterm getMTerm] getName] [list $parent [$iterm getMTerm] $name]
+        if {$part ne "spare"} {
+          dict set sinks $name/[[$iterm getMTerm] getName] [list $parent [$iterm getMTerm] $name]
+        }
         continue
       }
       set output [output_iterm $inst]
       set loads [llength [lmap load [[$output getNet] getITerms] {
         expr {[$load isInputSignal] ? 1 : [continue]}
       }]]
-      if {$kind eq "gate"} {
+      if {$kind eq "gate" && [string match spare_* $name]} {
+        set cell_part spare_gate
+        set cell_depth 0
+        set next_part spare
+      } elseif {$kind eq "gate"} {
         set cell_part gate
         set cell_depth 0
         set next_part below
@@ -211,11 +217,30 @@ foreach clock_name {clk axi_clk} {
   }
 
   # Arrival at each cell's input and output pin
+  # The spare gates are held off, so timing finds no clock below them.
   foreach corner [dict keys $timing_corners] {
     dict for {name cell} $cells {
+      if {[dict get $cell part] eq "spare"} {
+        continue
+      }
       dict set cells $name in_$corner [arrival $name [dict get $cell input] $corner]
-      dict set cells $name out_$corner [arrival $name [dict get $cell output] $corner]
+      if {[dict get $cell part] ne "spare_gate"} {
+        dict set cells $name out_$corner [arrival $name [dict get $cell output] $corner]
+      }
     }
+  }
+
+  # Spare clock gates and the leaves below them
+  set spare_gates [lmap {name cell} $cells {expr {[dict get $cell part] eq "spare_gate" ? $name : [continue]}}]
+  if {[llength $spare_gates]} {
+    set line [format "%s: %d spare clock gates, held off, with %d leaf buffers below; their clock pins at" \
+      $clock_name [llength $spare_gates] \
+      [llength [lmap {name cell} $cells {expr {[dict get $cell part] eq "spare" ? $name : [continue]}}]]]
+    foreach corner [dict keys $timing_corners] {
+      append line [format " %s %s ps," [string toupper $corner] \
+        [span [lmap name $spare_gates {dict get $cells $name in_$corner}]]]
+    }
+    set spare_line [string trimright $line ","]
   }
 
   # Where each register's insertion delay goes, as the mean over the registers
@@ -260,6 +285,9 @@ foreach clock_name {clk axi_clk} {
 
   say ""
   say "$clock_name: $register_count registers, [dict size $cells] tree cells"
+  if {[llength $spare_gates]} {
+    say $spare_line
+  }
   foreach corner [dict keys $timing_corners] {
     set times [dict get $arrivals $corner]
     say [format "$clock_name: registers at %s: mean %.1f ps, %s ps" [string toupper $corner] \
@@ -325,6 +353,10 @@ foreach clock_name {clk axi_clk} {
   set nets [list [[[$block findBTerm $clock_name] getNet] getName]]
   dict for {name cell} $cells {
     set area [master_area [dict get $cell master]]
+    if {[dict get $cell part] eq "spare_gate"} {
+      lappend nets [dict get $cell net]
+      continue
+    }
     if {[dict get $cell part] eq "gate"} {
       incr gates
       set gate_area [expr {$gate_area + $area}]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/corners.tcl
-load_stage_corners 6_place
+load_stage_corners 6_spares
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -187,10 +187,15 @@ proc build_register_tree {clock roots} {
     foreach leaf $leaves {
       [lindex $leaf 2] connect $net
     }
-    lassign [centroid $leaves] x y
-    $gate swapMaster [[ord::get_db] findMaster [gate_master [llength $leaves]]]
-    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $gate setPlacementStatus PLACED
+    # A spare gate keeps its place and size: the spares are fixed before the tree
+    if {[string match spare_* [$gate getName]]} {
+      lassign [inst_centre $gate] x y
+    } else {
+      lassign [centroid $leaves] x y
+      $gate swapMaster [[ord::get_db] findMaster [gate_master [llength $leaves]]]
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+    }
     $net setSigType CLOCK
     lappend ::clock_cells [$gate getName]
     lappend ::clock_nets [$net getName]
@@ -209,10 +214,27 @@ proc build_register_tree {clock roots} {
   }
 
   # Branches over the gates, and roots at the pin
-  foreach point $gate_points {
-    [lindex $point 2] disconnect
+  # The spare gates join the branch nearest to them after the branches are
+  # formed, so that they change no branch's group: with them among the gates,
+  # one more branch regrouped the tree and the latest gate came 5 ps later
+  # (run t67).
+  set spare_points [lsearch -all -inline -glob -index 2 [lmap point $gate_points {
+    list {*}[lrange $point 0 1] [[[lindex $point 2] getInst] getName] [lindex $point 2]
+  }] spare_*]
+  set gate_points [lmap point $gate_points {
+    expr {[string match spare_* [[[lindex $point 2] getInst] getName]] ? [continue] : $point}
+  }]
+  foreach point [concat $gate_points $spare_points] {
+    [lindex $point end] disconnect
   }
   set branches [hang_on_buffers ${clock}_branch $clock_branch_buffer $clock_branch_size $gate_points]
+  foreach point $spare_points {
+    lassign $point x y name iterm
+    set nearest [lindex [lsort -real -index 0 [lmap branch $branches {
+      list [expr {abs([lindex $branch 0] - $x) + abs([lindex $branch 1] - $y)}] [lindex $branch 2]
+    }]] 0 1]
+    $iterm connect [[[$nearest getInst] findITerm Y] getNet]
+  }
   set pin_box [[$block findBTerm $clock] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set root_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
@@ -508,6 +530,8 @@ proc balance_tree {clock} {
       dict set levels branches $name $clock_branch_ladder
     } elseif {[string match ${clock}_level_* $name]} {
       dict set levels gates $name $clock_level_ladder
+    } elseif {[string match spare_* $name]} {
+      continue
     } elseif {[string match ICG* [[$inst getMaster] getName]] && \
         [string match ${clock}_branch_* [[[$inst findITerm CLK] getNet] getName]]} {
       dict set levels gates $name $clock_gate_ladder
@@ -521,13 +545,18 @@ proc balance_tree {clock} {
     }
   }
   # The groups are the leaves, so that each cell is judged by the latest
-  # leaf below it
+  # leaf below it. The spare flops are left out: their gates are held off, so
+  # timing finds no clock at them.
   set below [dict create]
   foreach name $::clock_cells {
     if {![string match ${clock}_leaf_* $name]} {
       continue
     }
-    dict set groups $name [registers_below [$block findInst $name]]
+    set registers [registers_below [$block findInst $name]]
+    if {[llength [lsearch -all -inline -not -glob $registers spare_*]] == 0} {
+      continue
+    }
+    dict set groups $name $registers
     set cell $name
     while {1} {
       dict lappend below $cell $name

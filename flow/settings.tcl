@@ -62,7 +62,7 @@ set clock_max_layer M7
 # Scan
 set scan_chain_count 16
 set scan_flop_pattern {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$}
-set scan_exclude_pattern {u_rst_}
+set scan_exclude_pattern {u_rst_|spare_}
 # Height of the bands in which a chain keeps to one clock gate
 set scan_band_height 10.0
 
@@ -72,6 +72,43 @@ set place_density 0.62
 # SLVT cells are kept for the SRAM clock branches, which the clock tree
 # script places by name
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# Spare cells
+# A kit of small logic for each cluster, of the sizes that the layout allows
+set spare_kit {
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  NAND3x1_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+# Clusters at units, by the registers that find them: name, pattern, kits
+# and the clock of their flops. Each kit there also gets a clock gate with
+# spare_flops_per_gate flops.
+set spare_units {
+  axi            u_cfg.u_axi.*          2 axi_clk
+  config         u_cfg.u_registers.*    1 clk
+  alloc          u_alloc_*              2 clk
+  store0_write   u_store0.write_*       1 clk
+  store0_release u_store0.u_arbiter.*   1 clk
+  store1_write   u_store1.write_*       1 clk
+  store1_release u_store1.u_arbiter.*   1 clk
+}
+set spare_clock_gate ICGx1_ASAP7_75t_R
+set spare_flop DFFHQNx1_ASAP7_75t_R
+set spare_flops_per_gate 4
+# A grid of logic-only clusters over the rest of the core
+set spare_grid_columns 6
+set spare_grid_rows 4
+set spare_grid_min_cells 150
+# Distance from its cluster's place beyond which a legalized spare is reported
+set spare_cluster_reach 10.0
 
 # Corners
 set timing_corners {ss SS ff FF}

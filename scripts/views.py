@@ -250,7 +250,7 @@ def main():
     scan.add_argument("report")
     scan.add_argument("out")
     scan.add_argument("--label", default="the layout")
-    scan.add_argument("--exclude", default=r"^u_rst_", help="flops left off the chains on purpose")
+    scan.add_argument("--exclude", default=r"^(u_rst_|spare_)", help="flops left off the chains on purpose")
     args = parser.parse_args()
 
     problems = write_pin_order(args) if args.view == "pin-order" else write_scan_chains(args)
