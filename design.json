@@ -63,9 +63,9 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=resets",
+      "+test=resets,link_reset,reset_release",
       "+test=link_toggle",
-      "+test=store_recovery",
+      "+test=store_recovery,flush_count,pick_timing",
       "+test=device_link_drop",
       "+test=back_to_back",
       "+test=release_ready",

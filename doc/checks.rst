@@ -619,8 +619,9 @@ Mutant equivalence
 
 The sign-off's mutation run leaves four mutants of the RTL that the testbench
 does not catch (29 of 30 are caught in all logic and 17 of 20 in control
-logic). ``make mutant-equivalence`` asks the equivalence checker whether any of
-them can change an output of the block. Each mutant is a patch in
+logic, before and after the port tests in section "Port tests" below).
+``make mutant-equivalence`` asks the equivalence checker whether any of them
+can change an output of the block. Each mutant is a patch in
 ``tests/cases/`` named after its number in the sign-off's ``mutants.csv``, and
 the patch's first line says what it changes. A mutant belongs to one instance,
 so its patch gives that instance its own copy of the module with the single
@@ -714,30 +715,126 @@ cycles after the reset, and back-to-back writes that cleared and set it again
 held ``up_out`` low for 8 cycles on every port, where the mutant needs fewer
 than 4 to show.
 
+Port tests
+----------
+
+The bench has a test for each survivor, written from the specification, with
+every output judged at the pins. The sign-off allows twelve bench runs, so the
+tests run inside two existing runs: ``+test=`` takes a comma-separated list
+that runs in order, ``resets`` is followed by ``link_reset`` and
+``reset_release``, and ``store_recovery`` by ``flush_count`` and
+``pick_timing``. The first run grew from 4,563 to 6,507 cycles and takes 0.3 s,
+and the second from 1,031 to 3,129 cycles and 0.2 s. All twelve runs take
+6.7 s.
+
+Each test was run on a copy of ``rtl/``, ``tb/``, ``model/`` and
+``design.json`` with the survivor's patch applied, with the whole bench. Every
+run passed on every patched copy, so none of the four is caught. The bench
+also passes all twelve runs on the unchanged RTL.
+
+.. list-table:: Port tests of the survivors
+   :header-rows: 1
+   :widths: 10 22 50 18
+
+   * - Mutant
+     - Test (run)
+     - What it checks
+     - Bench on the patched copy
+   * - 28
+     - ``reset_release`` (``resets``)
+     - ``dev0_up_in`` high through a core reset, or low and rising in each of
+       the six cycles after ``rst_n`` rises, with complete lines waiting at the
+       reset and four lines on ``dev0_inj`` as soon as the links are up. Every
+       ``dev0_rel_`` output is checked in every cycle: ``rel_valid`` low until
+       a line is due, each beat against the reference, beat 0 nine cycles
+       after the last chunk, and no output unknown
+     - 12 of 12 runs pass, not caught
+   * - 92
+     - ``flush_count`` (``store_recovery``)
+     - ``FLUSH_DEV0`` after flushes of partial entries, after idle cycles,
+       after flushes of the empty port and of device port 1, and after its own
+       clear, with ``FLUSH_DEV1`` beside it
+     - 12 of 12 runs pass, not caught
+   * - 100
+     - ``pick_timing`` (``store_recovery``)
+     - after a flush, a line of a low TxnID completes from three cycles
+       before to six cycles after one of a high TxnID, never in the same
+       cycle, so that no chunk waits. The earlier line leaves first, and a
+       line completed four or more cycles later leaves second
+     - 12 of 12 runs pass, not caught
+   * - 108
+     - ``link_reset`` (``resets``)
+     - a ``CTRL.enable`` write held across the release of ``rst_n``, with
+       ``rst_n`` rising just after an ``axi_clk`` edge and between two, taken
+       at the fourth ``axi_clk`` edge, and ``up_out`` rising on every link in
+       F+2; then the fastest clear and set of ``CTRL.enable``, with
+       ``up_out`` low from F+2 of the clear to F+2 of the set
+     - 12 of 12 runs pass, not caught
+
+The sign-off's mutation run was repeated with these tests
+(``signoff run signoff/joliet_xp.toml --only bench,mutants``, 154 s for the
+mutants). It caught 29 of 30 in all logic and 17 of 20 in control logic, and
+left the same four survivors: 28 in all logic, 92, 100 and 108 in control
+logic. Five more mutants of the draw were proved equivalent by the sign-off
+and replaced.
+
 Weaknesses
 ----------
 
-None of the four survivors is proved equivalent, so each stays a weakness of
-the verification. The testbench is locked, and the tests that each would need
-are listed here.
+None of the four survivors is proved equivalent by a checker, so each stays a
+weakness of the verification. Read from the RTL, three of them change no
+output under any inputs, and the fourth only with clocks or resets outside
+the interface. No port test can therefore catch any of them, and the tests
+above check what the specification gives around each change.
 
-* Mutant 28 can only matter in the first cycle after the unit reset of
-  ``u_link_dev0`` ends, where the RTL's ``partner_up`` is still 0 and the
-  mutant's follows ``dev0_up_in``, because every other reader of it is held in
-  reset until then. It would need a test that holds
-  ``dev0_up_in`` high through a core reset, delivers lines for device port 0
-  right after the reset, and compares every ``dev0_rel_`` output with the
-  model.
-* Mutant 92 also clocks the counter when nothing is counted, and the counter
-  then loads its own value. No port test can catch it if that holds. It would
-  need an assertion that the gated clock of ``u_flush0`` pulses only on reset,
-  clear or a step, or a proof that gets more time than 540 s.
-* Mutant 100 only makes the arbiter stage reload its winner every cycle, from
-  unchanged bits. It would need an assertion that the stage of
-  ``u_store0.u_arbiter`` loads only after a bitmap change, or a longer proof.
-* Mutant 108 shows at ``dev0_up_out`` only if ``CTRL.enable`` rises within
-  four cycles of the core reset or of its own fall, which the block's 2:1
-  clocks never allow. It would need an assertion that ``up_out`` of every
-  link stays low for four cycles after a reset and after each fall, counted
-  from ``low_cycles`` at 0, or a testbench run with ``axi_clk`` at the rate of
-  ``clk``.
+* Mutant 28 changes ``partner_up`` of ``u_link_dev0`` only in the first cycle
+  after its unit reset ends, where the RTL's is 0 and the mutant's follows
+  ``dev0_up_in``. Every unit registers the same synchronized reset once, so in
+  that cycle the store of device port 0, its bitmap, arbiter and skid buffer
+  and the eject register in front of it have all just been reset. No chunk
+  can reach the store in that cycle, because an input takes its first flit in
+  the same cycle and a flit needs three more to reach the store. ``up_out`` is
+  still low, so ``active`` is 0 in both. The store's clear is then high in the
+  RTL and low in the mutant with nothing to clear and no event, so every
+  register holds the same value from the next edge on, and ``rel_valid`` is
+  low in both. ``reset_release`` does not catch it. The checker's difference at
+  ``dev0_rel_data[0]`` came from a witness that it marked incomplete, and no
+  replay showed it.
+* Mutant 92 clocks the counter of ``u_flush0`` when nothing is counted. With
+  no reset, no clear and a step of 0, the next count is the count plus 0,
+  below the saturation and at 0xFFFF alike, so the counter loads its own
+  value. ``flush_count`` does not catch it. An assertion that the gated clock
+  of ``u_flush0`` pulses only on reset, clear or a step, or a proof with more
+  than 540 s, would show it.
+* Mutant 100 makes the first stage of ``u_store0.u_arbiter`` load in every
+  cycle and the winner register in every cycle after. The complete entries
+  change only at an edge where a bitmap group's gate opens, which needs a set,
+  a pick or a clear, and each of these raises the change flag. The rotation
+  mask changes only on a pick or a clear. In every cycle where the RTL's stage
+  does not load, its inputs are still those of its last load, so the extra
+  load gives the same value, and the winner register follows one cycle later
+  in the same way. Every register of the mutant then holds the RTL's value in
+  every cycle. ``pick_timing`` does not catch it. An assertion that the stage
+  loads only after a bitmap change, or a longer proof, would show it.
+* Mutant 108 lets ``dev0_up_out`` rise after two low cycles where the RTL
+  needs four, after a core reset and after each fall. It shows only if
+  ``CTRL.enable`` acts in one of the first two cycles after the links leave
+  reset, or fewer than four cycles after its own clear. ``CTRL.enable`` is a
+  register of the ``clk`` domain that ``rst_n`` clears, so it is 0 whenever a
+  core reset ends (*Joliet-XP specification*, section "Resets"). In
+  ``link_reset`` the earliest write, held across the release of ``rst_n``,
+  acts in F = rise+8 (rise+7 when ``rst_n`` rises between two ``axi_clk``
+  edges), and ``up_out`` rises in F+2. The links leave reset in rise+3, where
+  the RTL could raise ``up_out`` in rise+7 and the mutant in rise+5, so the
+  write would have to act by rise+4. The back-to-back clear and set of
+  ``link_reset`` held ``up_out`` low for 10 cycles. A request takes at least
+  four ``axi_clk`` cycles, that is 8 ``clk`` cycles, where the mutant needs
+  fewer than 4. Two inputs outside the interface do show it: the checker's
+  ``axi_clk`` at the rate of ``clk``, and a ``rst_n`` pulse of one ``clk``
+  cycle that the front end does not see, followed by a ``CTRL`` write taken at
+  the next ``axi_clk`` edge. In a scratch copy of the bench, outside ``tb/``,
+  that pulse made the mutant's ``dev0_up_out`` rise two cycles before the
+  RTL's and before the other links'. The bench fails any run with such a
+  pulse, and the RTL itself then breaks the rule of four low cycles. An
+  assertion that ``up_out`` of every link stays low for four cycles, counted
+  from ``low_cycles`` at 0, would show the mutant.
