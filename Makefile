@@ -33,7 +33,7 @@ define run_stage
 	log=$(or $(4),$(FLOW))/logs/$(1)$(2).log; \
 	$(3) $(PNR) -exit flow/$(1).tcl > $$log 2>&1 \
 		|| { tail -n 40 $$log; echo "flow: $(1) failed, log in $$log"; exit 1; }; \
-	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|clock power|route|fill|final|eco|spares)' $$log || true; \
+	grep -E '^(floorplan|pins|utilization|power grid|scan|repair|timing|check|constraints|flow checks|clock tree|clock power|route|fill|final|eco|spares|metal eco)' $$log || true; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1)$(2) $$seconds s" >> $(or $(4),$(FLOW))/logs/times.txt; \
 	echo "flow: $(1)$(2) done in $$seconds s"
@@ -42,7 +42,7 @@ endef
 .PHONY: synth floorplan pdn place spares ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
-	eco signoff-eco eco-checks handoff handoff-wrong hold-report clock-stages clock-power
+	eco signoff-eco eco-checks strobe-source strobe-bench metal-eco handoff handoff-wrong hold-report clock-stages clock-power
 
 synth: $(NETLIST)
 
@@ -316,6 +316,52 @@ $(ECO)/joliet_xp_routed.png: $(ECO)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(ECO)/logs/routed_picture.log 2>&1
 
 eco: $(ECO)/final.gds $(ECO)/joliet_xp_routed.png $(addprefix $(ECO)/,$(VIEW_FILES))
+
+# Release 1.4: the write-strobe change, a patch applied to a copy of the sources
+# rtl/ and tb/ stay as release 1.3 has them, so that make rebuilds its layouts.
+STROBE := $(BUILD)/strobe
+STROBE_PATCHES := eco/write_strobe_rtl.patch $(wildcard eco/write_strobe_bench.patch)
+
+$(STROBE)/design.json: design.json $(wildcard rtl/*.sv tb/* model/*.sv model/*.v) $(STROBE_PATCHES) scripts/eco_source.py
+	@rm -rf $(STROBE)/rtl $(STROBE)/tb $(STROBE)/model
+	@mkdir -p $(STROBE)
+	@cp -r rtl tb model $(STROBE)/
+	@cp design.json $@
+	@for patch in $(STROBE_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(STROBE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_source.py $@ $(STROBE)
+
+strobe-source: $(STROBE)/design.json
+
+# Testbench of release 1.4 on its RTL
+strobe-bench: $(STROBE)/design.json
+	bash $(STROBE)/tb/run_bench.sh
+
+# Release 1.4: the same change as a metal-only ECO on each routed 1.3 layout,
+# built from spare cells, with the change list of each
+METAL_BASE := $(STROBE)/base
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+METAL_ECO := $(STROBE)/eco
+
+$(METAL_BASE)/10_final.odb $(METAL_BASE)/final.def $(METAL_BASE)/final.v &: $(FLOW)/10_final.odb \
+		flow/metal_eco.tcl $(LATE_COMMON)
+	@mkdir -p $(METAL_BASE)/logs
+	$(call run_stage,metal_eco,,FLOW_BUILD=$(METAL_BASE) METAL_ECO_BASE=$(FLOW)/10_final.odb,$(METAL_BASE))
+
+$(METAL_ECO)/10_final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(ECO)/10_final.odb \
+		flow/metal_eco.tcl $(LATE_COMMON)
+	@mkdir -p $(METAL_ECO)/logs
+	$(call run_stage,metal_eco,,FLOW_BUILD=$(METAL_ECO) METAL_ECO_BASE=$(ECO)/10_final.odb MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(METAL_ECO))
+
+%/reports/metal_changes.txt: %/final.def %/final.gds scripts/metal_changes.py
+	@python3 scripts/metal_changes.py --before $(if $(findstring $(METAL_ECO),$*),$(ECO),$(FLOW)) --after $* \
+		--spares $*/reports/metal_eco_spares.txt --tech-lef $(TECH_LEF) --output $@
+
+metal-eco: $(METAL_BASE)/reports/metal_changes.txt $(METAL_ECO)/reports/metal_changes.txt
+	@python3 scripts/metal_changes.py --same-spares $(METAL_BASE)/reports/metal_eco_spares.txt \
+		$(METAL_ECO)/reports/metal_eco_spares.txt
 
 # Hold report of a routed layout: hold cells by unit and slot, port registers'
 # clock arrival and hold slack, and the clk tree's levels

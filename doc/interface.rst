@@ -338,7 +338,7 @@ AXI4-Lite slave
    * - ``cfg_wstrb``
      - in
      - 4
-     - ignored, every write sets the whole word
+     - write strobes, all four or the write is refused (release 1.4)
    * - ``cfg_bvalid``, ``cfg_bready``
      - out, in
      - 1, 1
@@ -428,7 +428,10 @@ together are taken in turn. ``cfg_bvalid`` or ``cfg_rvalid`` rises at the
 ``axi_clk`` edge after the one that takes the request, which for a write is the
 edge that takes the last of AW and W. The front end takes the next request two
 edges after the response handshake, so a request takes at least four
-``axi_clk`` cycles.
+``axi_clk`` cycles. A write that the front end answers itself with SLVERR (its
+halves taken across a core reset, or in release 1.4 without all four strobes)
+has its response one edge earlier, at the edge that takes the last of AW and
+W, and takes at least three cycles.
 
 Call F the ``clk`` cycle that begins at the ``axi_clk`` edge that takes a
 request. The core domain acts on every request in F.
@@ -694,9 +697,18 @@ entries it cleared. Any write clears it, whatever the data.
 Access rules
 ------------
 
-Every write sets the whole word, because ``cfg_wstrb`` and the ``prot``
-signals are ignored. The write address and data may arrive in either order or
-together. An address with no register returns SLVERR on a read and on a write,
+Every write sets the whole word. The layouts of release 1.4 take a write only
+with all four strobes: a write whose ``cfg_wstrb`` is not 4'b1111, 4'b0000
+included, completes with SLVERR and changes no register or counter, at every
+address. The front end judges the strobes of the beat that it takes on W.
+Such a write never reaches the ``clk`` domain, so it has no cycle F, and
+``cfg_bvalid`` rises with SLVERR at the ``axi_clk`` edge that takes the last of
+AW and W, one edge earlier than for a write that is taken. A refused write
+therefore takes at least three ``axi_clk`` cycles, as does a write whose halves
+are taken across a core reset. The layouts of release 1.3 ignore
+``cfg_wstrb`` and write the whole word whatever the strobes. The ``prot``
+signals are ignored by both. The write address and data may arrive in either
+order or together. An address with no register returns SLVERR on a read and on a write,
 and the write changes nothing. The value of ``cfg_rdata`` with SLVERR has no
 meaning. A write takes effect in the ``clk`` domain a fixed number of cycles
 after it is accepted, and a read returns the value of one ``clk`` cycle.
@@ -822,7 +834,10 @@ Registers
    * - A read and a write of one register in the same cycle
      - The order is free. The read returns the old or the new value.
    * - A write with ``cfg_wstrb`` not all ones
-     - The whole word is written.
+     - Release 1.4: SLVERR, and no register or counter changes, whether AW
+       or W is taken first or both together. A write with all four strobes
+       that follows is taken as usual. Release 1.3: the whole word is
+       written.
 
 
 Resets and the first cycle after

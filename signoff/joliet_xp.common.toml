@@ -1,6 +1,5 @@
 # Joliet-XP sign-off settings shared by the base and the ECO
 
-design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [[macro]]

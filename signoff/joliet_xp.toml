@@ -1,5 +1,7 @@
 include = ["signoff/joliet_xp.limits.toml", "signoff/joliet_xp.common.toml"]
 
+design = "design.json"
+
 [vars]
 build = "build"
 

@@ -5,6 +5,8 @@ include = [
 ]
 name = "joliet_xp_eco"
 
+design = "design.json"
+
 [vars]
 build = "build"
 
