@@ -41,8 +41,9 @@ endef
 
 .PHONY: synth floorplan pdn place spares ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
-	cts global-route detail-route final gds routed-picture layout signoff-layout signoff readme-picture views \
-	eco signoff-eco eco-checks strobe-source strobe-bench metal-eco handoff handoff-wrong hold-report clock-stages clock-power
+	cts global-route detail-route final gds routed-picture layout signoff-layout signoff signoff-1.3 readme-picture views \
+	eco signoff-eco eco-checks strobe-source strobe-bench metal-eco strobe-views strobe-eco-checks \
+	strobe-own-checks strobe-handoff handoff handoff-wrong hold-report clock-stages clock-power
 
 synth: $(NETLIST)
 
@@ -229,12 +230,13 @@ check-floorplan-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 check-floorplan-wrong-ci: $(FLOW)/6_place.def scripts/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-floorplan-wrong FLOW_CHECK_DEF=$<
 
-# Full sign-off of both layouts, the project's own checks and the hand-off folders
+# Full sign-off of the release 1.3 layouts, the project's own checks and the hand-off folders
 # Run it from a clean checkout: make rebuilds every stage from the RTL first.
 # The release bars leave nothing open. Every step runs even if one fails.
+# make signoff, further down, builds these layouts too and signs off release 1.4.
 SIGNOFF_FLAGS ?= --release -j 8
 
-signoff: $(FLOW)/final.def $(FLOW)/final.gds views eco
+signoff-1.3: $(FLOW)/final.def $(FLOW)/final.gds views eco
 	@failed=""; \
 	$(SIGNOFF) run signoff/joliet_xp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp || failed="$$failed base"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
@@ -362,6 +364,51 @@ $(METAL_ECO)/10_final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(ECO)/
 metal-eco: $(METAL_BASE)/reports/metal_changes.txt $(METAL_ECO)/reports/metal_changes.txt
 	@python3 scripts/metal_changes.py --same-spares $(METAL_BASE)/reports/metal_eco_spares.txt \
 		$(METAL_ECO)/reports/metal_eco_spares.txt
+
+$(METAL_BASE)/views/joliet_xp_%.lib: $(METAL_BASE)/10_final.odb $(METAL_BASE)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)
+	$(call run_stage,views,_$*,FLOW_BUILD=$(METAL_BASE) VIEW_CORNER=$(shell echo $* | tr a-z A-Z),$(METAL_BASE))
+
+$(METAL_ECO)/views/joliet_xp_%.lib: $(METAL_ECO)/10_final.odb $(METAL_ECO)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)
+	$(call run_stage,views,_$*,FLOW_BUILD=$(METAL_ECO) MESH_BUDGET_PS=$(ECO_BUDGET_PS) VIEW_CORNER=$(shell echo $* | tr a-z A-Z),$(METAL_ECO))
+
+strobe-views: $(addprefix $(METAL_BASE)/,$(VIEW_FILES)) $(addprefix $(METAL_ECO)/,$(VIEW_FILES))
+
+# Port ECO rules on the 1.4 pair: pin order and changed cells
+strobe-eco-checks: strobe-views
+	@$(MAKE) --no-print-directory eco-checks ECO_BASE_DEF=$(METAL_BASE)/final.def ECO_DEF=$(METAL_ECO)/final.def \
+		ECO_BASE_PINS=$(METAL_BASE)/views/joliet_xp_pins.txt ECO_PINS=$(METAL_ECO)/views/joliet_xp_pins.txt
+
+# Own checks on the 1.4 base, whose tree and chains are those of 1.3
+strobe-own-checks: strobe-views
+	@$(MAKE) --no-print-directory own-checks FINAL_DB=$(METAL_BASE)/10_final.odb \
+		FINAL_SPEF=$(METAL_BASE)/views/joliet_xp.spef FINAL_NETLIST=$(METAL_BASE)/final.v
+
+# Hand-off folders of the 1.4 layouts, with their change lists
+strobe-handoff: strobe-views metal-eco
+	@failed=""; \
+	HANDOFF_METAL_CHANGES=$(METAL_BASE)/reports/metal_changes.txt bash scripts/handoff.sh "1.4 base" $(METAL_BASE) 425 \
+		$(BUILD)/signoff/joliet_xp_strobe $(HANDOFF)/strobe_base || failed="$$failed base"; \
+	HANDOFF_METAL_CHANGES=$(METAL_ECO)/reports/metal_changes.txt bash scripts/handoff.sh "1.4 ECO" $(METAL_ECO) \
+		$(ECO_BUDGET_PS) $(BUILD)/signoff/joliet_xp_strobe_eco $(HANDOFF)/strobe_eco $(METAL_BASE)/final.def \
+		|| failed="$$failed eco"; \
+	echo "strobe-handoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+# Full sign-off of release 1.4: both 1.3 layouts, then their metal-only ECOs,
+# signed off with the own checks, the port ECO's rules and the hand-off folders
+signoff: $(FLOW)/final.gds $(ECO)/final.gds $(STROBE)/synth/joliet_xp.v metal-eco strobe-views
+	@failed=""; \
+	$(SIGNOFF) run signoff/joliet_xp_strobe.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_strobe \
+		|| failed="$$failed base"; \
+	$(MAKE) --no-print-directory strobe-own-checks || failed="$$failed own-checks"; \
+	$(SIGNOFF) run signoff/joliet_xp_strobe_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_strobe_eco \
+		|| failed="$$failed eco"; \
+	$(SIGNOFF) run signoff/joliet_xp_strobe_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_strobe_port \
+		|| failed="$$failed port"; \
+	$(MAKE) --no-print-directory strobe-eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory strobe-handoff || failed="$$failed handoff"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # Hold report of a routed layout: hold cells by unit and slot, port registers'
 # clock arrival and hold slack, and the clk tree's levels

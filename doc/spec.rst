@@ -1151,12 +1151,153 @@ Depth 5 is nearer 47,000 cells, and the five-cycle credit loop needs it for
 one flit a cycle (design review, row R10), so ``DEPTH`` is 5. Neither depth
 comes near the planned 47,000 cells, which rested on a guess that ASAP7's
 small cells give more than the hand count. The planned size is corrected to
-about 27,000 synthesized cells and 41,000 routed cells, and the design is
-neither padded nor cut. The sizing run s01 was made before the store's write
-stage and the registered credit pins, and run p04 before the whole-port flush
-and the last two changes to the AXI front end. The netlist of run r02 is
-3,269 cells smaller than p04's with the same synthesis script. Run r04 adds the
-third inject slots (364 flops) and the 36 macro clock gates.
+the size as built, about 27,000 synthesized cells, and the design is neither
+padded nor cut. Run f48, the record run of release 1.2.4, counted 26,625
+synthesized cells (``synth_cells`` in the sign-off record), and the routed
+base that run f50 signed off has 34,354 cells (*Joliet-XP runs*). The routed
+ECO of run f51 has 34,362 cells. The sizing run s01 was made before the
+store's write stage and the registered credit pins, and run p04 before the
+whole-port flush and the last two changes to the AXI front end. The netlist of
+run r02 is 3,269 cells smaller than p04's with the same synthesis script. Run
+r04 adds the third inject slots (364 flops) and the 36 macro clock gates.
+
+
+Spare cells
+===========
+
+From release 1.3 the block holds spare cells, so that a late change to the
+logic can be made in metal alone. They stand where a change is likeliest:
+the AXI front end and configuration registers south-west of the centre,
+whose behaviour an integrator is most likely to ask to change, the allocators
+in the centre, where route compute meets the output arbiters, and each
+store's write and release control, which hold the most state per cell. A
+coarse grid covers the rest of the core, so that no cell is far from a spare.
+The stage ``flow/spares.tcl`` places them after detailed placement and before
+the clock tree, and finds every place by query.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 30 35 15 20
+
+   * - Cluster
+     - Placed at the centre of
+     - Logic kits
+     - Flops
+   * - ``axi0``, ``axi1``
+     - the front end's cells (``u_cfg.u_axi``)
+     - 2
+     - 8 on ``axi_clk``
+   * - ``config0``
+     - the configuration registers (``u_cfg.u_registers``)
+     - 1
+     - 4 on ``clk``
+   * - ``alloc0``, ``alloc1``
+     - the allocators (``u_alloc_*``)
+     - 2
+     - 8 on ``clk``
+   * - ``store0_write0``, ``store1_write0``
+     - each store's write stage (``u_storeN.write_*``)
+     - 1 each
+     - 4 each on ``clk``
+   * - ``store0_release0``, ``store1_release0``
+     - each store's release arbiter (``u_storeN.u_arbiter``)
+     - 1 each
+     - 4 each on ``clk``
+   * - ``gridC_R``
+     - the cells of each tile of a 6 x 4 grid over the core that holds at
+       least 150 cells (19 tiles, the four corners are macros)
+     - 1 each
+     - none
+
+The place of a cluster is the cell nearest the mean of the cells that it
+serves, so that it lies among them and not on a macro. The spares are then
+legalized among the placed cells, which may step aside, because with every
+other cell held in place a cluster in the dense centre landed up to 46 µm from
+its place (run t66). They are fixed there, and no later stage or ECO moves
+them.
+
+A logic kit holds what small changes need: two inverters, a buffer, two NAND2,
+two NOR2, a NAND3, an AOI21, an OAI21, an AOI22, an AO22 (a multiplexer with
+an inverted select) and an XOR2, all of the sizes that the layout allows (x1,
+``BUFx2``). One ``TIELOx1`` per kit holds every input of the kit low, and the
+outputs have no net. A cluster at a unit also has four ``DFFHQNx1`` flops behind
+a spare clock gate (``ICGx1``) whose enable and test enable are held low. The
+cluster's clock gate hangs on the tree from the start, so that a flop put to
+use leaves the tree as it is: the tree gives it a leaf buffer like any other
+gate and joins it to the branch nearest to it once the branches are formed, so
+that the nine spare gates move no other register's leaf or branch (runs t67
+and t68). Timing finds no clock below a gate held off, so the tree's balance
+and the clock reports leave the spare flops out. A change that uses a spare
+flop ties its gate's enable high.
+
+The spare flops are not on the scan chains. An unused spare has a tied input
+and an open output, so a chain through it tests only the flop itself, and a
+metal-only change that uses it would then have to keep its scan connections.
+The chains and their lengths stay as release 1.2 has them.
+
+Each ``cfg_wstrb`` pin has a ``BUFx2`` beside it (``spare_wstrb_buffer_N``,
+with its output on net ``spare_wstrb_N``), which release 1.3 leaves unloaded,
+because every port that switches must have a buffer and a metal-only change
+cannot add one. The macros hold the west edge's corner, so these buffers stand
+in the channel nearest their pins, about 38 µm from them, as do the other
+configuration inputs' buffers.
+
+.. list-table:: Spare cells of release 1.3 (run r16)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind
+     - Cells
+     - Area (µm²)
+   * - ``INVx1``
+     - 56
+     - 2.45
+   * - ``BUFx2`` (28 in kits, 4 on the strobes)
+     - 32
+     - 2.33
+   * - ``NAND2x1``
+     - 56
+     - 4.90
+   * - ``NOR2x1``
+     - 56
+     - 4.90
+   * - ``NAND3x1``
+     - 28
+     - 4.49
+   * - ``AOI21x1``
+     - 28
+     - 3.27
+   * - ``OAI21x1``
+     - 28
+     - 3.27
+   * - ``AOI22x1``
+     - 28
+     - 4.08
+   * - ``AO22x1``
+     - 28
+     - 3.67
+   * - ``XOR2x1``
+     - 28
+     - 4.90
+   * - ``TIELOx1``
+     - 28
+     - 1.22
+   * - ``ICGx1`` (spare clock gates)
+     - 9
+     - 2.36
+   * - ``DFFHQNx1``
+     - 36
+     - 10.50
+   * - Total
+     - 441
+     - 52.34
+
+The 52.3 µm² are 0.90% of the standard-cell area at placement. Every spare is
+named ``spare_CLUSTER_KIND_N`` (``spare_axi0_nand2_1``), so that a query, the
+ECO stage and the sign-off's ``[frozen]`` table find them. The sign-off's
+structure check lists no constant output among them, because a spare's output
+has no net: an ``[[allow]]`` entry for ``spare_*`` failed as matching no
+finding (run t68), so none stands in the configuration.
 
 
 ECO
@@ -1207,6 +1348,91 @@ the clock tree, the outline and every pin but those of device port 1 as in the
 base. It lets ``mesh_n_rx_credit`` change its neighbour in the pin order too,
 because the westernmost north mesh pin now follows those of device port 1. ``make eco-checks`` checks the pin order and counts the changed cells
 (*Joliet-XP own checks*, section "ECO checks").
+
+
+Write-strobe ECO
+================
+
+Release 1.4 refuses a configuration write without all four strobes, as
+*Joliet-XP interface*, section "Access rules", gives. It is a change of
+function after RTL freeze, so it is made in metal alone on both routed
+layouts of release 1.3, the base and the port ECO, from the spare cells.
+``rtl/`` and ``tb/`` stay as release 1.3 has them, so that make rebuilds the
+1.3 layouts. The change to the RTL, the reference model and the testbench is a
+pair of patches in ``eco/``, which ``make strobe-source`` applies to a copy in
+``build/strobe/``. The copy has its own synthesis (the reference for
+equivalence), its own bench runs and its own sign-off configurations.
+
+The front end already answers a write with SLVERR, without a request to the
+core, when its ``core_lost`` register shows a core reset during the write. The
+change sets that register for a refused write as well:
+
+* ``strobe_refused`` is ``w_accept`` with a strobe low, judged on the beat
+  that the front end takes on W.
+* In state WRITE the register loads ``core_lost``, a core that is down, or
+  ``strobe_refused``, and a write whose halves are both taken goes to REQUEST
+  only if none of the three holds. Otherwise it goes to RESPONSE with SLVERR at
+  the edge that takes its last half.
+
+No new register is needed, and a refused W beat that comes first is kept in
+``core_lost`` until the address arrives.
+
+In the layouts, ``flow/metal_eco.tcl`` builds this from six spares of the
+cluster nearest the ``core_lost`` flop (``grid1_0``, about 3 µm from it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Role
+     - Spare
+     - Function
+   * - ``strobe_pair0``, ``strobe_pair1``
+     - two NAND2
+     - NAND of the buffered strobes 0 and 1, 2 and 3
+   * - ``strobe_all``
+     - NOR2
+     - all four strobes high
+   * - ``write_taken_n``
+     - INV
+     - the inverse of the write-data clock gate's enable (``w_accept``)
+   * - ``core_lost_seen``
+     - OAI21
+     - ``core_lost | (w_accept & !strobe_all)``, from the flop's QN
+   * - ``core_lost_seen_n``
+     - INV
+     - its inverse, which takes over every load of the flop's QN but the
+       next scan input
+
+The scan chain still runs from QN. The front end's next-state logic and the
+write's decision therefore both read a refused write as a lost core. The
+planned logic differs from the RTL patch only in states where ``w_accept`` is
+high outside WRITE, which no input sequence reaches, because ``wready`` is
+raised only on the step into WRITE and dropped on every way out of it.
+
+The stage reads a routed 1.3 database, finds the register, the gate and the
+buffered strobe nets by name, picks the free spares of each kind nearest the
+register, takes their inputs off the tie, connects them, and moves the QN
+loads. It then destroys the wiring of the changed nets alone (the new nets,
+the QN net, the gate's enable, the four strobe nets and the cluster's tie
+net), routes them incrementally with the fill in place, and fails on any
+routing violation or on any cell added, removed, moved or resized. ``make
+metal-eco`` runs it on both layouts and writes each change list
+(``scripts/metal_changes.py``): the spares used, the nets added, changed or
+rerouted, the wire added by layer and the layers whose shapes differ, which
+are the masks that the revision remakes. Both layouts must use the same
+spares by name.
+
+The 1.4 layouts have three sign-off configurations. ``joliet_xp_strobe`` and
+``joliet_xp_strobe_eco`` sign off the 1.4 base and the 1.4 port ECO, each with
+a ``[frozen]`` table that starts from its own 1.3 layout and keeps
+``base_layers`` (the same cells in the same places, fill too), the clock tree,
+the ports, the pins, the pin order and the outline. Their equivalence check
+compares the layout with the synthesis of the patched copy, and their RTL
+check with the patched RTL. ``joliet_xp_strobe_port`` judges the 1.4 port ECO
+against the 1.4 base by the port ECO's own rules (no logic change, the clock
+tree, the pins and pin order), and ``make eco-checks`` on the 1.4 pair counts
+its changed cells.
 
 
 Protocol models

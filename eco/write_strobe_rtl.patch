@@ -16,15 +16,16 @@ diff -ru a/rtl/axi_lite_slave.sv b/rtl/axi_lite_slave.sv
    output logic        bvalid,
    input  logic        bready,
    output logic [1:0]  bresp,
-@@ -55,6 +56,7 @@
+@@ -55,6 +56,8 @@
    logic       ar_accept;
    logic       address_held;
    logic       data_held;
 +  logic       strobe_refused;
++  logic       lost_seen;
    logic       want_write;
    logic       want_read;
    logic       can_start;
-@@ -85,6 +87,11 @@
+@@ -85,6 +88,12 @@
    assign address_held = address_taken || aw_accept;
    assign data_held = data_taken || w_accept;
  
@@ -32,11 +33,24 @@ diff -ru a/rtl/axi_lite_slave.sv b/rtl/axi_lite_slave.sv
 +  // The refusal is kept with a lost core, so the write completes with SLVERR
 +  // and never reaches the registers, whichever of AW and W is taken last.
 +  assign strobe_refused = w_accept && (wstrb != 4'b1111);
++  assign lost_seen = core_lost || strobe_refused;
 +
    // Take turns when a read and a write both wait
    assign want_write = (awvalid || wvalid) && !(arvalid && last_write);
    assign want_read = arvalid && !want_write;
-@@ -126,15 +133,16 @@
+@@ -107,6 +116,11 @@
+       rvalid <= 1'b0;
+       response <= OKAY;
+     end else begin
++      // Keep a refused beat with a lost core in every state
++      // w_accept is high only in WRITE, so no other state sees a change. The
++      // layouts' metal-only change gives every reader of core_lost the
++      // refusal in the same way.
++      core_lost <= lost_seen;
+       case (state)
+         IDLE: begin
+           address_taken <= 1'b0;
+@@ -126,15 +140,16 @@
            end
          end
  
@@ -49,10 +63,10 @@ diff -ru a/rtl/axi_lite_slave.sv b/rtl/axi_lite_slave.sv
            awready_reg <= !address_held;
            wready_reg <= !data_held;
 -          core_lost <= core_lost || !core_up;
-+          core_lost <= core_lost || !core_up || strobe_refused;
++          core_lost <= lost_seen || !core_up;
            if (address_held && data_held) begin
 -            if (core_up && !core_lost) begin
-+            if (core_up && !core_lost && !strobe_refused) begin
++            if (core_up && !lost_seen) begin
                state <= REQUEST;
                request <= 1'b1;
              end else begin

@@ -4,6 +4,7 @@
 # Usage: handoff.sh LABEL LAYOUT_FOLDER MESH_BUDGET_PS SIGNOFF_FOLDER OUT [CHANGES]
 # PNR names the layout tool and STA the timing tool. HANDOFF_STEPS picks the steps
 # (copy sdc readback manifest), so that a changed folder can be read back alone.
+# HANDOFF_METAL_CHANGES names the change list of a metal-only ECO to hand over.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,6 +52,9 @@ if [[ " $steps " == *" copy "* ]]; then
   if [ -n "$changes" ]; then
     python3 scripts/eco_check.py changes "$changes" "$layout/final.def" --limit 100 \
       --write "$out/${design}_changes.txt" > "$logs/changes.log"
+  fi
+  if [ -n "${HANDOFF_METAL_CHANGES:-}" ]; then
+    cp "$HANDOFF_METAL_CHANGES" "$out/${design}_metal_changes.txt"
   fi
 fi
 mkdir -p "$logs"

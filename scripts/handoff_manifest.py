@@ -29,6 +29,8 @@ def describe(name, budget):
         f"{DESIGN}_pins.txt": "pin order, clockwise from the south-west corner",
         f"{DESIGN}_scan.txt": "scan chains: flops in shift order on each scan_in and scan_out",
         f"{DESIGN}_changes.txt": "instances that the ECO added, resized or moved, each counted once",
+        f"{DESIGN}_metal_changes.txt": "change list of the metal-only ECO: spares used, nets added, changed and "
+                                       "rerouted, wire by layer, and the layers whose masks are remade",
     }
     return kinds.get(name)
 

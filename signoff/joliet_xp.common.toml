@@ -41,8 +41,8 @@ reason = "CREDIT_LIMIT stores a written value above the depth as the depth, so t
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_arprot", "cfg_awprot", "cfg_wstrb"]
-reason = "registers are whole 32-bit words: the byte offset, the protection type and the write strobes are ignored, as the interface specifies"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_arprot", "cfg_awprot"]
+reason = "registers are whole 32-bit words: the byte offset and the protection type are ignored, as the interface specifies"
 
 [[allow]]
 what = "unread_input"
