@@ -59,13 +59,20 @@ proc summary {times} {
 }
 
 # Collect the registers of each clock
-# The macros hang on a branch of their own and are measured apart.
+# The macros hang on a branch of their own and are measured apart. The spare
+# flops sit behind clock gates held off, so no clock edge reaches them; they
+# are counted apart.
 set register_pins {}
 foreach clock {clk axi_clk} {
   set times {}
+  set spares 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] eq $macro_master} {
+      continue
+    }
+    if {[string match spare_* [get_full_name $cell]]} {
+      incr spares
       continue
     }
     set time [arrival $pin]
@@ -78,6 +85,7 @@ foreach clock {clk axi_clk} {
   }
   dict set groups $clock [summary $times]
   dict set means $clock [lindex [dict get $groups $clock] 2]
+  puts "clock-report $corner: $clock reaches [llength $times] registers and $spares spare flops behind gates held off"
 }
 
 # Collect the macro clock pins
@@ -138,7 +146,9 @@ foreach clock {clk axi_clk} {
 # Take the clock-pin slew of every sink
 set register_slews {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  lappend register_slews [get_property $pin slew_max]
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend register_slews [get_property $pin slew_max]
+  }
 }
 set worst_slew [tcl::mathfunc::max {*}$register_slews {*}$macro_slews]
 
