@@ -42,7 +42,7 @@ endef
 .PHONY: synth floorplan pdn place spares ci-flow check-floorplan check-floorplan-wrong picture early clean-flow \
 	ci bench early-ci check-floorplan-ci check-floorplan-wrong-ci signoff-sources place-ci \
 	cts global-route detail-route final gds routed-picture layout signoff-layout signoff signoff-1.3 readme-picture views \
-	eco signoff-eco eco-checks strobe-source strobe-bench metal-eco strobe-views strobe-eco-checks \
+	eco signoff-eco eco-checks strobe-source strobe-bench metal-eco metal-eco-wrong strobe-views strobe-eco-checks \
 	strobe-own-checks strobe-handoff handoff handoff-wrong hold-report clock-stages clock-power
 
 synth: $(NETLIST)
@@ -357,13 +357,37 @@ $(METAL_ECO)/10_final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(ECO)/
 	@mkdir -p $(METAL_ECO)/logs
 	$(call run_stage,metal_eco,,FLOW_BUILD=$(METAL_ECO) METAL_ECO_BASE=$(ECO)/10_final.odb MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(METAL_ECO))
 
-%/reports/metal_changes.txt: %/final.def %/final.gds scripts/metal_changes.py
+# The change list from the two DEFs, and the GDS layers that differ, from the two GDS files
+%/reports/metal_changes.txt: %/final.def %/final.gds scripts/metal_changes.py scripts/gds_layers.py
 	@python3 scripts/metal_changes.py --before $(if $(findstring $(METAL_ECO),$*),$(ECO),$(FLOW)) --after $* \
-		--spares $*/reports/metal_eco_spares.txt --tech-lef $(TECH_LEF) --output $@
+		--spares $*/reports/metal_eco_spares.txt --tech-lef $(TECH_LEF) --output $@.tmp
+	@klayout -zz -rd before=$(if $(findstring $(METAL_ECO),$*),$(ECO),$(FLOW))/final.gds -rd after=$*/final.gds \
+		-r scripts/gds_layers.py > $*/reports/gds_layers.txt 2>&1 || { cat $*/reports/gds_layers.txt; exit 1; }
+	@grep -E 'layers differ|differs in' $*/reports/gds_layers.txt
+	@{ cat $@.tmp; echo; echo "GDS layers that differ, from the two GDS files (scripts/gds_layers.py)"; \
+		sed -n 's/^gds layers: /  /p' $*/reports/gds_layers.txt | tail -n +2; } > $@
+	@rm -f $@.tmp
 
 metal-eco: $(METAL_BASE)/reports/metal_changes.txt $(METAL_ECO)/reports/metal_changes.txt
 	@python3 scripts/metal_changes.py --same-spares $(METAL_BASE)/reports/metal_eco_spares.txt \
 		$(METAL_ECO)/reports/metal_eco_spares.txt
+
+# The change list must fail on a layout whose cells moved (the port ECO against
+# the base), and on two layouts that used different spares
+metal-eco-wrong: metal-eco
+	@mkdir -p $(CHECKS)/metal_eco_wrong
+	@set -o pipefail; if python3 scripts/metal_changes.py --before $(FLOW) --after $(ECO) \
+		--spares $(METAL_BASE)/reports/metal_eco_spares.txt --tech-lef $(TECH_LEF) \
+		--output $(CHECKS)/metal_eco_wrong/changes.txt > $(CHECKS)/metal_eco_wrong/changes.log; then \
+		echo "metal-eco-wrong: the change list passed a layout with moved cells"; echo "metal-eco-wrong: FAIL"; exit 1; fi
+	@grep 'metal changes: FAIL' $(CHECKS)/metal_eco_wrong/changes.log
+	@sed '2s/spare_[a-z0-9_]*/spare_grid5_2_nand2_0/' $(METAL_ECO)/reports/metal_eco_spares.txt \
+		> $(CHECKS)/metal_eco_wrong/spares.txt
+	@if python3 scripts/metal_changes.py --same-spares $(METAL_BASE)/reports/metal_eco_spares.txt \
+		$(CHECKS)/metal_eco_wrong/spares.txt > $(CHECKS)/metal_eco_wrong/spares.log; then \
+		echo "metal-eco-wrong: the spares check passed two lists that differ"; echo "metal-eco-wrong: FAIL"; exit 1; fi
+	@head -n 1 $(CHECKS)/metal_eco_wrong/spares.log
+	@echo "metal-eco-wrong: PASS, both checks failed on the wrong inputs"
 
 $(METAL_BASE)/views/joliet_xp_%.lib: $(METAL_BASE)/10_final.odb $(METAL_BASE)/views/joliet_xp.spef flow/views.tcl $(LATE_COMMON)
 	$(call run_stage,views,_$*,FLOW_BUILD=$(METAL_BASE) VIEW_CORNER=$(shell echo $* | tr a-z A-Z),$(METAL_BASE))
@@ -373,10 +397,16 @@ $(METAL_ECO)/views/joliet_xp_%.lib: $(METAL_ECO)/10_final.odb $(METAL_ECO)/views
 
 strobe-views: $(addprefix $(METAL_BASE)/,$(VIEW_FILES)) $(addprefix $(METAL_ECO)/,$(VIEW_FILES))
 
-# Port ECO rules on the 1.4 pair: pin order and changed cells
+# Port ECO rules on the 1.4 pair (pin order and changed cells), and the change
+# lists' checks on wrong inputs
 strobe-eco-checks: strobe-views
-	@$(MAKE) --no-print-directory eco-checks ECO_BASE_DEF=$(METAL_BASE)/final.def ECO_DEF=$(METAL_ECO)/final.def \
-		ECO_BASE_PINS=$(METAL_BASE)/views/joliet_xp_pins.txt ECO_PINS=$(METAL_ECO)/views/joliet_xp_pins.txt
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-checks ECO_BASE_DEF=$(METAL_BASE)/final.def ECO_DEF=$(METAL_ECO)/final.def \
+		ECO_BASE_PINS=$(METAL_BASE)/views/joliet_xp_pins.txt ECO_PINS=$(METAL_ECO)/views/joliet_xp_pins.txt \
+		|| failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory metal-eco-wrong || failed="$$failed metal-eco-wrong"; \
+	echo "strobe-eco-checks: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 # Own checks on the 1.4 base, whose tree and chains are those of 1.3
 strobe-own-checks: strobe-views
