@@ -2,15 +2,17 @@ Refuse AXI4-Lite writes without all four strobes (release 1.4, bench and referen
 
 Every write that the bench drives now carries cfg_wstrb 4'b1111 unless a test
 asks for other strobes, where the bench of release 1.3 drove random strobes, so
-the stimulus of every write in every run changes. The reference model predicts
-SLVERR for a write whose strobes are not all four, at every address, and the
-bench then leaves its mirror of the registers and counters as it was, checks
-the response and the edge at which cfg_bvalid rises, and reads the word back.
-Five tests follow config in its run entry: strobe_words, strobe_then_full,
-strobe_orders, strobe_flush_byte and strobe_after_reset. Apply with patch -p1
-to a copy of the tree, after write_strobe_rtl.patch.
+the stimulus of every write in every run changes. The random value that 1.3
+drew for the strobes is still drawn and dropped, so every other draw of a run
+stays as in 1.3, and while W is not valid the strobes show the inverse of the
+write's. The reference model predicts SLVERR for a write whose strobes are not
+all four, at every address. The bench then leaves its mirror of the registers
+and counters as it was, checks that cfg_bvalid rises at the edge that takes
+the last of AW and W, and reads the word back. Five tests follow config in its
+run entry: strobe_words, strobe_then_full, strobe_orders, strobe_flush_byte
+and strobe_after_reset. Apply with patch -p1 to a copy of the tree, after
+write_strobe_rtl.patch.
 
-diff -ru a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -70,7 +70,7 @@
@@ -22,7 +24,7 @@ diff -ru a/design.json b/design.json
        "+test=fill"
      ]
    },
-diff -ru a/model/jx_ref_pkg.sv b/model/jx_ref_pkg.sv
+diff -ruN a/model/jx_ref_pkg.sv b/model/jx_ref_pkg.sv
 --- a/model/jx_ref_pkg.sv
 +++ b/model/jx_ref_pkg.sv
 @@ -127,6 +127,20 @@
@@ -46,7 +48,7 @@ diff -ru a/model/jx_ref_pkg.sv b/model/jx_ref_pkg.sv
    function automatic string beat_diff(beat_t expected, beat_t seen);
      string text;
      text = "";
-diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
+diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
 --- a/tb/jx_bench.sv
 +++ b/tb/jx_bench.sv
 @@ -148,6 +148,9 @@
@@ -79,16 +81,19 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_core_lost = 0;
      response = 2'bxx;
      timeout = 0;
-@@ -830,7 +837,7 @@
+@@ -830,7 +837,10 @@
          else begin
            pins.cfg_wvalid = 1'b1;
            pins.cfg_wdata = data;
 -          pins.cfg_wstrb = 4'($urandom);
++          // Draw the strobes that release 1.3 drove and drop them, so that
++          // every other draw of a run stays as it was
++          void'($urandom);
 +          pins.cfg_wstrb = strobe;
          end
        end
        pins.cfg_bready = (b_wait == 0) ? 1'b1 : 1'($urandom);
-@@ -846,6 +853,13 @@
+@@ -846,6 +856,13 @@
          axi_resets_taken = resets.core_resets;
          axi_core_lost = !resets.core_sync || axi_resets_taken != axi_resets_first;
        end
@@ -102,15 +107,15 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
        axi_cycle();
        if (!pins.axi_rst_n && !axi_hold_in_reset) begin
          axi_abort();
-@@ -860,6 +874,7 @@
+@@ -860,6 +877,7 @@
          w_done = 1;
          pins.cfg_wvalid = 1'b0;
          pins.cfg_wdata = $urandom;
-+        pins.cfg_wstrb = 4'($urandom);
++        pins.cfg_wstrb = ~strobe;
        end
        timeout++;
        if (timeout > 400) begin
-@@ -868,7 +883,7 @@
+@@ -868,7 +886,7 @@
          return;
        end
      end
@@ -119,7 +124,7 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_expect_b = 1;
      timeout = 0;
      b_shake = 0;
-@@ -897,6 +912,11 @@
+@@ -897,6 +915,11 @@
        end
      end
      check_response_rise("b", axi_write_taken, b_risen, response);
@@ -131,7 +136,7 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_expect_b = 0;
      pins.cfg_bready = 1'b0;
    endtask
-@@ -1036,26 +1056,28 @@
+@@ -1036,26 +1059,28 @@
    endtask
  
    // Register access with the expected response
@@ -167,7 +172,7 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
    endtask
  
    task read_reg(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
-@@ -2957,6 +2979,308 @@
+@@ -2957,6 +2982,308 @@
      check_counters();
    endtask
  
@@ -476,7 +481,7 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
    // Response rules on axi_clk: held until taken or until A2, none unasked
    task axi_monitor();
      forever begin
-@@ -3150,6 +3474,9 @@
+@@ -3150,6 +3477,9 @@
      axi_r_prev = 0;
      axi_write_taken = 0;
      axi_read_taken = 0;
@@ -486,7 +491,7 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_hold_in_reset = 0;
      axi_core_lost = 0;
      c2_flits = 0;
-@@ -3281,6 +3608,11 @@
+@@ -3281,6 +3611,11 @@
          "reset_release": test_reset_release();
          "flush_count": test_flush_count();
          "pick_timing": test_pick_timing();
@@ -498,7 +503,7 @@ diff -ru a/tb/jx_bench.sv b/tb/jx_bench.sv
          default: fail($sformatf("unknown test %s", test_name));
        endcase
      end
-diff -ru a/tb/runs.txt b/tb/runs.txt
+diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -8,5 +8,5 @@
