@@ -426,16 +426,25 @@ strobe-handoff: strobe-views metal-eco
 
 # Full sign-off of release 1.4: both 1.3 layouts, then their metal-only ECOs,
 # signed off with the own checks, the port ECO's rules and the hand-off folders
+# The three sign-off runs go side by side, each with its own log, because each
+# spends most of its time in one single-threaded timing audit.
+SIGNOFF_SIDE_FLAGS ?= --release -j 4
+STROBE_CONFIGS := joliet_xp_strobe joliet_xp_strobe_eco joliet_xp_strobe_port
+
 signoff: $(FLOW)/final.gds $(ECO)/final.gds $(STROBE)/synth/joliet_xp.v metal-eco strobe-views
-	@failed=""; \
-	$(SIGNOFF) run signoff/joliet_xp_strobe.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_strobe \
-		|| failed="$$failed base"; \
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; pids=""; \
+	for config in $(STROBE_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_SIDE_FLAGS) --out $(BUILD)/signoff/$$config \
+			> $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	$(MAKE) --no-print-directory strobe-own-checks || failed="$$failed own-checks"; \
-	$(SIGNOFF) run signoff/joliet_xp_strobe_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_strobe_eco \
-		|| failed="$$failed eco"; \
-	$(SIGNOFF) run signoff/joliet_xp_strobe_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/joliet_xp_strobe_port \
-		|| failed="$$failed port"; \
 	$(MAKE) --no-print-directory strobe-eco-checks || failed="$$failed eco-checks"; \
+	set -- $$pids; \
+	for config in $(STROBE_CONFIGS); do \
+		wait $$1 || failed="$$failed $$config"; shift; \
+		cat $(BUILD)/signoff/$$config.log; \
+	done; \
 	$(MAKE) --no-print-directory strobe-handoff || failed="$$failed handoff"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	[ -z "$$failed" ]

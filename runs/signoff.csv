@@ -50,3 +50,37 @@ joliet_xp_strobe,setup_slack_ns,0.084956
 joliet_xp_strobe,synth_cells,26660
 joliet_xp_strobe,timed_endpoints,46022
 joliet_xp_strobe,wire_length_um,534867
+joliet_xp_strobe_eco,bench_inject_flits_per_cycle,1
+joliet_xp_strobe_eco,bench_lines_per_4_cycles,1
+joliet_xp_strobe_eco,bench_mesh_flits_per_cycle,1
+joliet_xp_strobe_eco,bench_stop_flits_per_cycle,6
+joliet_xp_strobe_eco,cell_area_um2,6104.57
+joliet_xp_strobe_eco,core_area_um2,24148.6
+joliet_xp_strobe_eco,die_area_um2,25537.5
+joliet_xp_strobe_eco,excepted_endpoints,8
+joliet_xp_strobe_eco,exceptions,6
+joliet_xp_strobe_eco,hold_slack_ns,0.006098
+joliet_xp_strobe_eco,max_delays_ns,11.886
+joliet_xp_strobe_eco,period_ns,0.943
+joliet_xp_strobe_eco,power_mw,112.238
+joliet_xp_strobe_eco,setup_slack_ns,0.033338
+joliet_xp_strobe_eco,synth_cells,26660
+joliet_xp_strobe_eco,timed_endpoints,46022
+joliet_xp_strobe_eco,wire_length_um,540524
+joliet_xp_strobe_port,bench_inject_flits_per_cycle,1
+joliet_xp_strobe_port,bench_lines_per_4_cycles,1
+joliet_xp_strobe_port,bench_mesh_flits_per_cycle,1
+joliet_xp_strobe_port,bench_stop_flits_per_cycle,6
+joliet_xp_strobe_port,cell_area_um2,6104.57
+joliet_xp_strobe_port,core_area_um2,24148.6
+joliet_xp_strobe_port,die_area_um2,25537.5
+joliet_xp_strobe_port,excepted_endpoints,8
+joliet_xp_strobe_port,exceptions,6
+joliet_xp_strobe_port,hold_slack_ns,0.006098
+joliet_xp_strobe_port,max_delays_ns,11.886
+joliet_xp_strobe_port,period_ns,0.943
+joliet_xp_strobe_port,power_mw,112.238
+joliet_xp_strobe_port,setup_slack_ns,0.033338
+joliet_xp_strobe_port,synth_cells,26660
+joliet_xp_strobe_port,timed_endpoints,46022
+joliet_xp_strobe_port,wire_length_um,540524
