@@ -357,6 +357,9 @@ $(METAL_ECO)/10_final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(ECO)/
 	@mkdir -p $(METAL_ECO)/logs
 	$(call run_stage,metal_eco,,FLOW_BUILD=$(METAL_ECO) METAL_ECO_BASE=$(ECO)/10_final.odb MESH_BUDGET_PS=$(ECO_BUDGET_PS),$(METAL_ECO))
 
+# Keep the 1.4 GDS files, which make would take for intermediate files of the change lists
+.SECONDARY: $(METAL_BASE)/final.gds $(METAL_ECO)/final.gds
+
 # The change list from the two DEFs, and the GDS layers that differ, from the two GDS files
 %/reports/metal_changes.txt: %/final.def %/final.gds scripts/metal_changes.py scripts/gds_layers.py
 	@python3 scripts/metal_changes.py --before $(if $(findstring $(METAL_ECO),$*),$(ECO),$(FLOW)) --after $* \
