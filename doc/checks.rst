@@ -221,7 +221,10 @@ their latencies. ``make clock-report`` runs it at SS, FF and TT
 (``CLOCK_CORNERS``). The log of each corner is in ``build/checks/clock_report/``.
 
 The arrival of a clock pin is taken midway between its early and late arrival,
-which removes the 5% derates. The report groups the clock pins as follows:
+which removes the 5% derates. The spare flops (``spare_*``) sit behind clock
+gates held off, so no clock edge reaches them; the report counts them apart
+and leaves them out of every group. The report groups the clock pins as
+follows:
 
 .. list-table:: Groups
    :header-rows: 1
@@ -230,9 +233,9 @@ which removes the 5% derates. The report groups the clock pins as follows:
    * - Group
      - Clock pins
    * - ``clk``
-     - every flop on the rising edge of ``clk``
+     - every flop on the rising edge of ``clk`` but the spares
    * - ``axi_clk``
-     - every flop on the rising edge of ``axi_clk``
+     - every flop on the rising edge of ``axi_clk`` but the spares
    * - ``macros``
      - ``rclk`` and ``wclk`` of the 18 ``fakeregfile_128x64`` macros
    * - ``clk ports``, ``axi_clk ports``
@@ -553,6 +556,9 @@ continues past a failure, and ends with a line such as ``11 passed, 0
 failed``. ``make eco-checks`` does the same for the four ECO targets. Each
 fails if any of its targets failed. Note that ``utilization`` fails until the
 flow writes a routed database, and the ECO checks until ``make eco`` has run.
+``make strobe-own-checks`` runs the eleven on the 1.4 base (its database,
+parasitics and netlist), and ``make strobe-eco-checks`` the four ECO targets on
+the 1.4 pair with ``metal-eco-wrong``; ``make signoff`` runs both.
 
 
 ECO checks
@@ -579,6 +585,35 @@ exceed 4% of the base's cells (``ECO_CHANGE_LIMIT``).
 ``tests/cases/swap_def_pins.py``, writes that copy's view, and passes only if
 the check reports the changed sequence. ``make eco-changes-wrong`` holds the ECO to a limit of 0.5%
 and passes only if the check fails.
+
+
+The same four targets run on the two layouts of release 1.4 with ``make
+strobe-eco-checks``, which names the 1.4 base and the 1.4 port ECO as the pair
+(``ECO_BASE_DEF``, ``ECO_DEF``, ``ECO_BASE_PINS``, ``ECO_PINS``).
+
+
+Metal-only ECO checks
+=====================
+
+``make metal-eco`` writes a change list for each layout of release 1.4
+against its release 1.3 layout, and checks that both took the same spares.
+
+``scripts/metal_changes.py`` reads the two routed DEFs. It fails if any cell
+was added, removed, moved or resized, fill included, or if the supply wiring
+differs. It lists the spares that the ECO stage used, the nets added,
+removed, with changed connections, and rerouted with the same connections,
+the wire added on each layer over the nets whose wiring differs, and the
+layers on which any wire, via or patch differs, each via counted on its two
+metals and its cut. ``scripts/gds_layers.py`` then compares the two GDS files:
+the top cell's own shapes layer by layer, and the placed cells and vias, each
+counted on the layers that it draws. Both lists of layers are in the change
+list, so the masks that the revision remakes can be read from either.
+``scripts/metal_changes.py --same-spares`` fails unless both layouts used the
+same spares by role and name.
+
+``make metal-eco-wrong`` runs the change list on the port ECO against the base,
+which moves and adds cells, and the spares check on a copy of the ECO's list
+with one spare renamed. It passes only if both checks fail.
 
 
 Hand-off read-back

@@ -10,7 +10,10 @@ Later changes to the architecture are reviewed the same way and get rows of
 their own in this table. Rows R12 to R15 come from a second reading of the
 plan. Each case was then run as a directed test on the design as it stood, and
 the design was changed only where the test failed. Row R16 comes from the
-review of the gated SRAM clocks, before they landed.
+review of the gated SRAM clocks, before they landed. Rows S1 to S5 come from
+the review of the plan for spare cells (release 1.3) and the write-strobe
+change as a metal-only ECO (release 1.4), and rows W1 to W4 from the review of
+that change with its RTL patch, by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -214,4 +217,91 @@ review of the gated SRAM clocks, before they landed.
        FF. The enables come straight from flops and meet the gating checks
        with over 200 ps at SS.
      - clock report (macro clock-pin slew and lead at SS, TT and FF)
-
+   * - S1
+     - The bench drives a random ``cfg_wstrb`` on every write, so under the
+       rule nearly every existing write is refused: the ``workload`` test's
+       write of ``NODE`` draws 4'b0110 and gets SLVERR, and ``CTRL.enable``
+       is kept one time in sixteen.
+     - high
+     - In the 1.4 bench copy every write drives all four strobes unless a
+       test asks for others, and the patch says that this changes every
+       write's stimulus.
+     - the 1.4 bench on the patched RTL and on both 1.4 netlists (sign-off
+       of the 1.4 layouts)
+   * - S2
+     - With the change in ``rtl/``, a clean ``make signoff`` would put the
+       strobe logic into the 1.3 layouts as placed cells, and the metal-only
+       check would start from a layout that was never released.
+     - high
+     - ``rtl/`` and ``tb/`` stay as 1.3 has them. The change is a patch in
+       ``eco/`` applied to a copy with its own synthesis, bench and sign-off
+       configurations.
+     - the 1.4 sign-off: ``[frozen]`` with ``base_layers`` from each 1.3
+       layout, equivalence against the patched copy
+   * - S3
+     - Thirty spare flops among the ungated registers make 19 leaves of 28
+       where there were 18. Every leaf boundary moves while the spread has
+       0.1 ps left.
+     - medium
+     - The spare flops sit behind spare clock gates of their own, held off,
+       and each gate joins its nearest branch after the branches are formed.
+     - clock report of the 1.3 base at the tree stage and routed (runs t68,
+       r16)
+   * - S4
+     - A configuration takes one ``[frozen]`` table, so one run cannot judge
+       the 1.4 port ECO both as a metal-only change of the 1.3 port ECO and
+       by the port ECO's own rules against the 1.4 base.
+     - medium
+     - The same spares by name in both layouts, a third configuration for
+       the 1.4 port ECO against the 1.4 base, and the ECO checks on the 1.4
+       pair.
+     - ``joliet_xp_strobe_port`` and ``make strobe-eco-checks``
+   * - S5
+     - The ``cfg_wstrb`` inputs are unread in 1.3, so they get no port buffer,
+       and a metal-only change cannot add one. A bare pin-to-flop path in the
+       front end had 0.5 ps of hold at FF before repair, and the ECO cannot
+       add hold cells.
+     - medium
+     - 1.3 places a buffer beside each ``cfg_wstrb`` pin, counted with the
+       spares, and the strobes reach ``core_lost`` through four gates and the
+       register's next-state logic.
+     - the 1.4 sign-off's electrical check, hold at FF (+50.6 ps on the
+       strobe path in run m01)
+   * - W1
+     - A refused write raises ``cfg_bvalid`` at the ``axi_clk`` edge that
+       takes its last half, one edge earlier than the interface gave for every
+       write. The same holds in 1.3 for a write whose halves straddle a core
+       reset.
+     - medium
+     - The design is kept, since a later response would need a flop. The
+       interface gives the earlier edge for every write that the front end
+       answers itself, and the bench checks it for refused writes.
+     - ``strobe_words``, ``strobe_orders`` (the edge of every refused write's
+       response)
+   * - W2
+     - The 1.3 bench fails on the patched RTL at its first write, and no test
+       covers the cases of the rule.
+     - high
+     - The bench patch, written from the specification by another author
+       than the RTL patch, with tests for each register, each order of AW and
+       W, the flush byte in mid-traffic and the first cycle after each reset.
+     - the 1.4 bench, 12 of 12 runs on the patched RTL; its new tests fail on
+       the 1.3 RTL
+   * - W3
+     - Both sign-off configurations read the 1.3 sources, and the
+       specification's ECO section says the ECO adds no logic and needs no
+       patch.
+     - medium
+     - Three 1.4 configurations read the patched copy. The specification has
+       a section of its own for the write-strobe ECO.
+     - the 1.4 sign-off runs
+   * - W4
+     - In state READ with ``wready_reg`` high, a W beat with a low strobe
+       makes the planned netlist load ``core_lost`` with 1 where the RTL patch
+       holds 0. No input sequence reaches that state, but a comparison of
+       next states register by register sees it.
+     - low
+     - The sign-off's equivalence and RTL checks failed on ``core_lost``
+       (run q01). The RTL patch now keeps a refused beat with a lost core in
+       every state, as the layouts do.
+     - equiv and rtl of the 1.4 sign-off (both passed in run q02)

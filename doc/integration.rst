@@ -10,8 +10,11 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.2.4 runs are f50 (base) and f51 (ECO), made by ``make signoff`` on
-the release commit ``706c819``. Release 1.2.3 was signed off in runs f46 and
+release 1.4 runs are f59 (base), f60 (ECO) and f61 (the ECO's rules against
+the 1.4 base), made by ``make signoff`` on the release commit ``028e839``.
+Release 1.3 was signed off in runs f57 and f58 by ``make signoff-1.3`` on
+commit ``b79ca2f``, and release 1.2.4 in runs f50 and f51 on commit
+``706c819``. Release 1.2.3 was signed off in runs f46 and
 f47 on commit ``e75d0d2``, release 1.2.2 in runs f40 and f41 on commit
 ``3a32f87``, release 1.2.1 in runs f34 and f35 on commit
 ``8d395f9``, release 1.2 in runs f30 and f31 on commit
@@ -20,8 +23,53 @@ release 1.0 in runs f14 and f15 on commit ``faff017``; ``make signoff`` on
 any of these commits rebuilds it.
 
 
-Changes since release 1.2.3
-===========================
+Changes in release 1.4, since release 1.3
+=========================================
+
+Release 1.4 changes the configuration port's function in metal alone. Its
+layouts are those of release 1.3 with 13 nets rerouted, and every cell, pin,
+the outline, the clock tree, the scan chains and the fill are as in 1.3.
+
+* A configuration write whose ``cfg_wstrb`` is not 4'b1111 (4'b0000
+  included) now completes with SLVERR and changes no register or counter, at
+  every address, whichever of AW and W is taken first. Its ``cfg_bvalid``
+  rises at the ``axi_clk`` edge that takes the last of AW and W, one edge
+  earlier than for a write that is taken (*Joliet-XP interface*, section
+  "Access rules"). Drive all four strobes on every write. A byte write of the
+  flush bits of ``CTRL`` no longer clears ``CTRL.enable`` and drops the links,
+  as it could in 1.3, where the whole word was written.
+* Reads, writes with all four strobes and the cycles after each reset are as
+  in 1.3.
+* The change uses six spare cells of cluster ``grid1_0`` beside the front end
+  (two NAND2, a NOR2, two inverters and an OAI21) and the buffers that 1.3
+  put on the four ``cfg_wstrb`` pins. A metal-only revision of a die built
+  with 1.3 remakes the masks of M1 to M7 and V1 to V6; V7, M8, V8 and M9 are
+  unchanged (``joliet_xp_metal_changes.txt`` in each hand-off folder).
+* The timing models, netlist, DEF and SPEF are new; the abstract and the pin
+  order are those of 1.3.
+
+
+Changes in release 1.3, since release 1.2.4
+===========================================
+
+Release 1.3 has the function, the ports, the outline, the pin places, the
+constraints and the clock tree's form of release 1.2.4, and adds spare cells
+for late changes in metal (*Joliet-XP specification*, section "Spare
+cells"):
+
+* 441 spare cells in 52.3 µm² stand in 28 clusters: at the front end, the
+  configuration registers, the allocators and each store's write and release
+  control, and on a grid over the core. Each cluster has small logic on a tie
+  cell, and nine of them have four flops behind a spare clock gate held off.
+  The spares are named ``spare_*``. They are not on the scan chains.
+* Each ``cfg_wstrb`` pin has an input buffer, whose output 1.3 leaves open.
+* The spares moved the placed cells by 0.6 µm on average, so the timing
+  models, abstract, netlist, DEF and SPEF are new. Replace all of them
+  together.
+
+
+Changes in release 1.2.4, since release 1.2.3
+=============================================
 
 Release 1.2.4 has the RTL, the ports, the outline, the pin places, the
 constraints and the register tree's form of release 1.2.3. The SRAM clock
@@ -159,10 +207,13 @@ them the hold cells and the timing views:
 Hand-off folders
 ================
 
-``make signoff`` builds both layouts from the RTL, signs them off and writes
-one hand-off folder for each, ``build/handoff/base`` and ``build/handoff/eco``.
-``make handoff`` rewrites the folders from a build that has already been
-signed off. Each folder holds:
+``make signoff`` builds the layouts of release 1.3 from the RTL, makes the
+metal-only change of release 1.4 on each, signs the 1.4 layouts off and writes
+one hand-off folder for each, ``build/handoff/strobe_base`` and
+``build/handoff/strobe_eco``. ``make signoff-1.3`` signs off the 1.3 layouts
+and writes ``build/handoff/base`` and ``build/handoff/eco``. ``make
+strobe-handoff`` and ``make handoff`` rewrite the folders from a build that
+has already been signed off. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +245,12 @@ signed off. Each folder holds:
    * - ``joliet_xp_scan.txt``
      - the scan chains, flop by flop from ``scan_in`` to ``scan_out``
    * - ``joliet_xp_changes.txt``
-     - in the ECO folder only, the instances that the ECO added, resized or
-       moved, each counted once
+     - in the ECO folders only, the instances that the port ECO added,
+       resized or moved against its base, each counted once
+   * - ``joliet_xp_metal_changes.txt``
+     - in the 1.4 folders only, the change list of the metal-only change
+       against the 1.3 layout: the spares used, the nets added, changed and
+       rerouted, the wire added by layer, and the layers whose masks differ
 
 The timing models are written from the constraints without the outside
 driver, because a model written with it would count that buffer into every
@@ -219,9 +274,11 @@ SEQ Liberty. Do the same when you time the shift mode with OpenSTA.
 Which layout to take
 ====================
 
-Two revisions are built from the same frozen RTL. They have the same logic,
-clock tree, outline and scan chains, and differ only in where device port 1
-sits and in the mesh budgets they are signed off at.
+Two revisions are built in each release. They have the same logic, clock
+tree, outline and scan chains, and differ only in where device port 1 sits and
+in the mesh budgets they are signed off at. Take release 1.4, which refuses
+writes without all four strobes; a die already built with release 1.3 reaches
+it by remaking the masks that the change list names.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +287,10 @@ sits and in the mesh budgets they are signed off at.
    * - Revision
      - Base
      - ECO
-   * - Folder
+   * - Folder, release 1.4
+     - ``build/handoff/strobe_base``
+     - ``build/handoff/strobe_eco``
+   * - Folder, release 1.3
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - ``dev1_`` pins
@@ -239,9 +299,12 @@ sits and in the mesh budgets they are signed off at.
    * - Mesh budgets
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
-   * - Sign-off
-     - f50
-     - f51
+   * - Sign-off, release 1.4
+     - f59
+     - f60, and f61 against the 1.4 base
+   * - Sign-off, release 1.3
+     - f57
+     - f58
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -519,10 +582,11 @@ Open items
 
 * Four mutants of the RTL survive the testbench, and the equivalence checker
   proved none of them unobservable (*Joliet-XP own checks*, section "Mutant
-  equivalence"). Two of them touch the reset of device link 0's state and show
-  only with ``axi_clk`` as fast as ``clk`` or not at all in simulation, and the
-  other two only make gated registers load their own value.
-* 15 hold cells in the base (14 in the ECO) drive SRAM pins alone, all in
-  ``u_store0``, the store far from the ``clk`` pin, mostly on
-  ``u_ram_meta``; the block meets the macros' hold itself.
+  equivalence"). The bench has a port test for each, which none catches: read
+  from the RTL, three change no output, and the fourth shows only with clocks
+  or resets that the interface never gives.
+* The bench's model of the device links judges a chunk's link state at the rx
+  pins, where the block judges it at ejection as specified, so some random
+  streams of one bench run expect a drop too few (*Joliet-XP runs*, d01). The
+  block is right.
 * The SRAM power and timing rest on a typical-only view.

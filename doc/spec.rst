@@ -1155,7 +1155,8 @@ the size as built, about 27,000 synthesized cells, and the design is neither
 padded nor cut. Run f48, the record run of release 1.2.4, counted 26,625
 synthesized cells (``synth_cells`` in the sign-off record), and the routed
 base that run f50 signed off has 34,354 cells (*Joliet-XP runs*). The routed
-ECO of run f51 has 34,362 cells. The sizing run s01 was made before the
+ECO of run f51 has 34,362 cells. Release 1.3 adds 441 spare cells: its routed
+base has 34,662 cells and its ECO 34,742 (runs f52 and f53). The sizing run s01 was made before the
 store's write stage and the registered credit pins, and run p04 before the
 whole-port flush and the last two changes to the AXI front end. The netlist of
 run r02 is 3,269 cells smaller than p04's with the same synthesis script. Run
@@ -1311,7 +1312,8 @@ leaves the clock tree as built, changes at most 4% of the cells, and is proved
 equivalent to the frozen RTL. Because the ECO may not change logic, every mesh
 port path is repaired at 515 ps in the base flow already. The ECO changes no
 RTL and no test, so it needs no patch, and the base's RTL and scripts build
-both layouts.
+both layouts. The write-strobe change of release 1.4 is a change of function,
+made with a patch on both layouts (section "Write-strobe ECO").
 
 The script works in these steps:
 
@@ -1368,11 +1370,16 @@ core, when its ``core_lost`` register shows a core reset during the write. The
 change sets that register for a refused write as well:
 
 * ``strobe_refused`` is ``w_accept`` with a strobe low, judged on the beat
-  that the front end takes on W.
-* In state WRITE the register loads ``core_lost``, a core that is down, or
-  ``strobe_refused``, and a write whose halves are both taken goes to REQUEST
-  only if none of the three holds. Otherwise it goes to RESPONSE with SLVERR at
-  the edge that takes its last half.
+  that the front end takes on W, and ``lost_seen`` is ``core_lost`` or
+  ``strobe_refused``.
+* In state WRITE the register loads ``lost_seen`` or a core that is down, and
+  a write whose halves are both taken goes to REQUEST only if neither holds.
+  Otherwise it goes to RESPONSE with SLVERR at the edge that takes its last
+  half.
+* In every state but IDLE and WRITE the register loads ``lost_seen`` where it
+  held ``core_lost``. ``w_accept`` is low in those states, so this changes
+  nothing that an input sequence can show, and it makes the RTL equal to the
+  layouts' change register by register.
 
 No new register is needed, and a refused W beat that comes first is kept in
 ``core_lost`` until the address arrives.
@@ -1405,10 +1412,13 @@ cluster nearest the ``core_lost`` flop (``grid1_0``, about 3 µm from it):
        next scan input
 
 The scan chain still runs from QN. The front end's next-state logic and the
-write's decision therefore both read a refused write as a lost core. The
-planned logic differs from the RTL patch only in states where ``w_accept`` is
-high outside WRITE, which no input sequence reaches, because ``wready`` is
-raised only on the step into WRITE and dropped on every way out of it.
+write's decision therefore both read a refused write as a lost core, in
+every state. With the RTL patch first written to load ``lost_seen`` in WRITE
+alone, the sign-off's equivalence and RTL checks found ``core_lost`` to differ
+(run q01), in states where ``w_accept`` would be high outside WRITE. No input
+sequence reaches them, because ``wready`` is raised only on the step into
+WRITE and dropped on every way out of it, but the checks compare each
+register's next state in every state, so the patch was written to match.
 
 The stage reads a routed 1.3 database, finds the register, the gate and the
 buffered strobe nets by name, picks the free spares of each kind nearest the
