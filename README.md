@@ -9,8 +9,8 @@ AXI4-Lite slave. It is one flat level, `joliet_xp`, in ASAP7 at 1.06 GHz.
 
 ![Routed layout](doc/joliet_xp.png)
 
-The picture (made by `make readme-picture`) shows the routed base block without
-its wires, taps and fill: the two 3 x 3 macro arrays of the staging stores
+The picture (made by `make readme-picture`) shows the routed base block of
+release 1.3, whose cells the 1.4 base keeps, without its wires, taps and fill: the two 3 x 3 macro arrays of the staging stores
 against the east and west edges, the router in the centre, and the mesh and
 fill-bus pins on all four edges.
 
