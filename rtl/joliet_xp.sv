@@ -430,7 +430,8 @@ module joliet_xp
 
   // Switch allocation, one arbiter per output
   logic [PORTS-1:0][PORTS-1:0] request_to;
-  logic [PORTS-1:0][PORTS-1:0] grant;
+  logic [PORTS-1:0][PORTS-1:0] grant_held;
+  logic [PORTS-1:0][PORTS-1:0] grant_on_credit;
   logic [PORTS-1:0][PORTS-1:0] select;
   logic [PORTS-1:0] out_load;
 
@@ -442,67 +443,81 @@ module joliet_xp
     end
   end
 
+  // Combine each input's grants with the late credit pins last
+  logic [PORTS-1:0] grant_on_pin;
+  logic [PORTS-1:0] grant_before_pin;
+
   always_comb begin
-    input_grant = '0;
+    grant_before_pin = '0;
     for (int o = 0; o < PORTS; o++) begin
-      input_grant = input_grant | grant[o];
+      grant_before_pin = grant_before_pin | grant_held[o];
+    end
+    grant_on_pin = '0;
+    for (int o = P_N; o <= P_W; o++) begin
+      grant_on_pin = grant_on_pin | (grant_on_credit[o] & {PORTS{tx_credit[o]}});
     end
   end
+
+  assign input_grant = grant_before_pin | grant_on_pin;
 
   output_arbiter #(
     .LEGAL    (LEGAL_INPUTS[P_N]),
     .CREDITED (1'b1)
   ) u_alloc_n (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .request    (request_to[P_N]),
-    .active     (link_active[P_N]),
-    .tx_credit  (tx_credit[P_N]),
-    .grant      (grant[P_N]),
-    .select     (select[P_N]),
-    .valid      (out_load[P_N])
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request         (request_to[P_N]),
+    .active          (link_active[P_N]),
+    .tx_credit       (tx_credit[P_N]),
+    .grant_held      (grant_held[P_N]),
+    .grant_on_credit (grant_on_credit[P_N]),
+    .select          (select[P_N]),
+    .valid           (out_load[P_N])
   );
 
   output_arbiter #(
     .LEGAL    (LEGAL_INPUTS[P_E]),
     .CREDITED (1'b1)
   ) u_alloc_e (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .request    (request_to[P_E]),
-    .active     (link_active[P_E]),
-    .tx_credit  (tx_credit[P_E]),
-    .grant      (grant[P_E]),
-    .select     (select[P_E]),
-    .valid      (out_load[P_E])
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request         (request_to[P_E]),
+    .active          (link_active[P_E]),
+    .tx_credit       (tx_credit[P_E]),
+    .grant_held      (grant_held[P_E]),
+    .grant_on_credit (grant_on_credit[P_E]),
+    .select          (select[P_E]),
+    .valid           (out_load[P_E])
   );
 
   output_arbiter #(
     .LEGAL    (LEGAL_INPUTS[P_S]),
     .CREDITED (1'b1)
   ) u_alloc_s (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .request    (request_to[P_S]),
-    .active     (link_active[P_S]),
-    .tx_credit  (tx_credit[P_S]),
-    .grant      (grant[P_S]),
-    .select     (select[P_S]),
-    .valid      (out_load[P_S])
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request         (request_to[P_S]),
+    .active          (link_active[P_S]),
+    .tx_credit       (tx_credit[P_S]),
+    .grant_held      (grant_held[P_S]),
+    .grant_on_credit (grant_on_credit[P_S]),
+    .select          (select[P_S]),
+    .valid           (out_load[P_S])
   );
 
   output_arbiter #(
     .LEGAL    (LEGAL_INPUTS[P_W]),
     .CREDITED (1'b1)
   ) u_alloc_w (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .request    (request_to[P_W]),
-    .active     (link_active[P_W]),
-    .tx_credit  (tx_credit[P_W]),
-    .grant      (grant[P_W]),
-    .select     (select[P_W]),
-    .valid      (out_load[P_W])
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request         (request_to[P_W]),
+    .active          (link_active[P_W]),
+    .tx_credit       (tx_credit[P_W]),
+    .grant_held      (grant_held[P_W]),
+    .grant_on_credit (grant_on_credit[P_W]),
+    .select          (select[P_W]),
+    .valid           (out_load[P_W])
   );
 
   // Device outputs take no credit
@@ -510,28 +525,30 @@ module joliet_xp
     .LEGAL    (LEGAL_INPUTS[P_D0]),
     .CREDITED (1'b0)
   ) u_alloc_d0 (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .request    (request_to[P_D0]),
-    .active     (1'b1),
-    .tx_credit  (1'b0),
-    .grant      (grant[P_D0]),
-    .select     (select[P_D0]),
-    .valid      (out_load[P_D0])
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request         (request_to[P_D0]),
+    .active          (1'b1),
+    .tx_credit       (1'b0),
+    .grant_held      (grant_held[P_D0]),
+    .grant_on_credit (grant_on_credit[P_D0]),
+    .select          (select[P_D0]),
+    .valid           (out_load[P_D0])
   );
 
   output_arbiter #(
     .LEGAL    (LEGAL_INPUTS[P_D1]),
     .CREDITED (1'b0)
   ) u_alloc_d1 (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .request    (request_to[P_D1]),
-    .active     (1'b1),
-    .tx_credit  (1'b0),
-    .grant      (grant[P_D1]),
-    .select     (select[P_D1]),
-    .valid      (out_load[P_D1])
+    .clk             (clk),
+    .rst_sync_n      (rst_sync_n),
+    .request         (request_to[P_D1]),
+    .active          (1'b1),
+    .tx_credit       (1'b0),
+    .grant_held      (grant_held[P_D1]),
+    .grant_on_credit (grant_on_credit[P_D1]),
+    .select          (select[P_D1]),
+    .valid           (out_load[P_D1])
   );
 
   // Crossbar traversal

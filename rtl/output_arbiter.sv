@@ -14,7 +14,8 @@ module output_arbiter
   input  logic             active,
   input  logic             tx_credit,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [PORTS-1:0] grant,
+  output logic [PORTS-1:0] grant_held,
+  output logic [PORTS-1:0] grant_on_credit,
   output logic [PORTS-1:0] select,
   output logic             valid
 );
@@ -32,7 +33,6 @@ module output_arbiter
   logic [PORTS-1:0] preferred;
   logic [PORTS-1:0] pool;
   logic [PORTS-1:0] winner;
-  logic credit_ok;
 
   assign candidates = request & LEGAL;
 
@@ -48,36 +48,38 @@ module output_arbiter
   assign winner = pool & (~pool + PORTS'(1));
 
   // Gate the winner with the credit
+  logic [PORTS-1:0] grant;
+
   if (CREDITED) begin : gen_credit
     logic [2:0] count;
-    logic nonzero;
-    logic credit_in;
+    logic offered;
+    logic held;
 
-    // Register the credit pin, so the 515 ps port budget meets no logic.
-    // The credit loop grows to five cycles, which DEPTH 5 covers.
-    always_ff @(posedge clk) begin
-      if (!unit_rst_n) begin
-        credit_in <= 1'b0;
-      end else begin
-        credit_in <= tx_credit;
-      end
-    end
+    // The credit pin is spent in its own cycle, so that a link of three
+    // credits carries three flits in four cycles. It arrives late at the
+    // 515 ps budget of the ECO, so every use of it is a final AND or mux
+    // on terms computed from registers.
+    assign grant_on_credit = winner & {PORTS{active}};
+    assign grant_held = grant_on_credit & {PORTS{count != 3'd0}};
+    assign grant = grant_held | (grant_on_credit & {PORTS{tx_credit}});
 
-    assign nonzero = count != 3'd0;
-    assign credit_ok = active && (nonzero || credit_in);
+    assign offered = grant_on_credit != '0;
+    assign held = grant_held != '0;
 
     always_ff @(posedge clk) begin
       if (!unit_rst_n || !active) begin
         count <= '0;
+      end else if (tx_credit) begin
+        count <= offered ? count : count + 3'd1;
       end else begin
-        count <= count + 3'(credit_in) - 3'(grant != '0);
+        count <= held ? count - 3'd1 : count;
       end
     end
   end else begin : gen_free
-    assign credit_ok = 1'b1;
+    assign grant_on_credit = winner;
+    assign grant_held = winner;
+    assign grant = winner;
   end
-
-  assign grant = winner & {PORTS{credit_ok}};
 
   // Register the grant for the crossbar, on legal inputs only
   for (genvar i = 0; i < PORTS; i++) begin : gen_input
