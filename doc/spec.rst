@@ -225,20 +225,22 @@ pulse on its credit output for each slot it can take, and the sender counts the
 pulses and spends one for each flit.
 
 The receiver keeps ``S = occupancy + issued``, where ``issued`` counts credits
-given whose flits have not yet arrived. It sets its credit register when the
-link is active and either ``S`` is below its limit, a grant frees a slot, or an
-issued flit was dropped. The limit is the smaller of the input's
-``CREDIT_LIMIT`` field and its depth. ``issued`` falls by one whenever a flit
-arrives, whether it is written or dropped.
+given whose flits have not yet arrived. It sets its credit register, for a
+pulse in the next cycle, when the link is active and ``S``, less the slot that
+a grant frees in this cycle and less an issued flit that is dropped in this
+cycle (the cycle it is on the pins), is below the limit. The limit is the
+smaller of the input's ``CREDIT_LIMIT`` field and its depth. ``issued`` falls
+by one whenever a flit arrives, whether it is written or dropped.
 
-The transmitter of each mesh output registers its ``tx_credit`` pin on entry
-and holds a 3-bit count. It may grant when the count is not zero or when the
-registered credit is high in that cycle. The count then moves by ``+credit -
-grant``. The pin is registered so that the 515 ps budget of the ECO leaves the
-whole cycle to the allocator (design review, row R10). The device outputs need
-no credit, because the store holds a slot for every TxnID.
+The transmitter of each mesh output holds a 3-bit count. It may grant when the
+count is not zero or when ``tx_credit`` is high in that cycle, so a credit is
+spent in the cycle it arrives. The count then moves by ``+credit - grant``.
+The pin settles 515 ps into the cycle at the ECO's budget, so the allocator
+computes every grant, count and input update from registers first and applies
+the pin last, in a final AND or multiplexer (design review, row R10). The
+device outputs need no credit, because the store holds a slot for every TxnID.
 
-The loop is five cycles long.
+The loop is four cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -260,20 +262,18 @@ The loop is five cycles long.
      -
      - grant frees the slot and sets the credit register
    * - 5
-     - pulse on ``tx_credit``, registered at the end of the cycle
+     - pulse on ``tx_credit``, spent by a grant in the same cycle
      - pulse on ``rx_credit``
-   * - 6
-     - the registered credit is spent by a grant
-     -
 
-A credit is spent again five cycles after it was first spent, and an output
+A credit is spent again four cycles after it was first spent, and an output
 can send at most one flit a cycle. With ``L`` credits a link therefore carries
-``min(1, L/5)`` flits a cycle, where ``L`` is the receiver's limit. At the
-reset limit ``L = DEPTH`` this is four flits per five cycles at depth 4 and one
-flit a cycle at depth 5, which is the depth chosen (see Sizes). The rate holds
-when the receiver grants each flit in the cycle after it is written.
-Contention at the receiver lengthens the loop, and the link then runs below one
-flit a cycle until the contention clears.
+``min(1, L/4)`` flits a cycle, where ``L`` is the receiver's limit. At the
+reset limit ``L = DEPTH`` this is three flits per four cycles at depth 3 and
+one flit a cycle at depths 4 and 5. The rate holds when the receiver grants
+each flit in the cycle after it is written. Contention at the receiver
+lengthens the loop, and the link then runs below one flit a cycle until the
+contention clears. At depth 5, the depth chosen (see Sizes), one cycle of
+contention per flit still leaves one flit a cycle.
 
 An inject port has three slots. Count its loop ``T`` from a flit on the
 ``inj_flit`` pins to the next flit sent with the same credit. The stop grants
@@ -1051,13 +1051,10 @@ set the floorplan.
    * - ``rx`` pins to route compute to buffer slot
      - 943 ps
      - buffer placed close to its pins
-   * - ``tx_credit`` pin to its credit register
+   * - ``tx_credit`` pin to grant, read pointer and credit register
      - 943 ps
-     - registered on entry (R10), so the 515 ps budget leaves over 350 ps
-   * - registered credit to allocator to grant, read pointer and credit
-       register
-     - 943 ps
-     - across the centre, from an output's edge to the farthest input
+     - from an output's edge across the centre to the farthest input, about
+       360 ps at the 515 ps budget, with the pin in the last gates (R10)
    * - head routes to allocator to grant and read pointer
      - 943 ps
      - across the centre
@@ -1147,8 +1144,9 @@ each extra slot adds 704 flops over the four mesh inputs.
      - 10,018
      - 4,590 µm²
 
-Depth 5 is nearer 47,000 cells, and the five-cycle credit loop needs it for
-one flit a cycle (design review, row R10), so ``DEPTH`` is 5. Neither depth
+With the four-cycle credit loop depth 4 would also carry one flit a cycle.
+Depth 5 is nearer 47,000 cells and keeps one credit beyond the loop (see Credit
+loop), so ``DEPTH`` is 5. Neither depth
 comes near the planned 47,000 cells, which rested on a guess that ASAP7's
 small cells give more than the hand count. The planned size is corrected to
 the size as built, about 27,000 synthesized cells, and the design is neither
