@@ -12,15 +12,13 @@ HOP_STAGES = [
 ]
 
 # Credit loop, counted from the grant that spends a credit; the sender
-# registers tx_credit on entry so that the 515 ps ECO budget leaves the
-# allocator a whole cycle
+# spends a credit in the cycle it is on tx_credit
 CREDIT_LOOP = [
     ("sender", "grant spends the credit"),
     ("sender", "crossbar into the output register"),
     ("both", "flit on tx_flit and rx_flit, written at the end of the cycle"),
     ("receiver", "grant frees the slot and sets the credit register"),
-    ("both", "pulse on rx_credit and tx_credit, registered by the sender"),
-    ("sender", "registered credit spent by a grant"),
+    ("both", "pulse on rx_credit and tx_credit, spent by a grant in that cycle"),
 ]
 
 DEPTH = 5
@@ -96,7 +94,9 @@ def main():
     # planned design
     planned = [
         ("hop latency", hop_latency(), 3),
-        ("credit loop", credit_loop(), 5),
+        ("credit loop", credit_loop(), 4),
+        ("mesh flits a cycle at DEPTH 3 (required: three per four cycles)", mesh_rate(3), 0.75),
+        ("mesh flits a cycle at DEPTH 4", mesh_rate(4), 1.0),
         (f"mesh flits a cycle at DEPTH {DEPTH}", mesh_rate(DEPTH), 1.0),
         ("inject flits a cycle with a registered L2 (T = 3)", inject_rate(L2_REGISTERED_CYCLES), 1.0),
         ("stop flits a cycle, six inputs to six outputs", stop_rate(), 6.0),
