@@ -406,6 +406,7 @@ strobe-eco-checks: strobe-views
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-checks ECO_BASE_DEF=$(METAL_BASE)/final.def ECO_DEF=$(METAL_ECO)/final.def \
 		ECO_BASE_PINS=$(METAL_BASE)/views/joliet_xp_pins.txt ECO_PINS=$(METAL_ECO)/views/joliet_xp_pins.txt \
+		ECO_NETLIST=$(METAL_ECO)/final.v \
 		|| failed="$$failed eco-checks"; \
 	$(MAKE) --no-print-directory metal-eco-wrong || failed="$$failed metal-eco-wrong"; \
 	echo "strobe-eco-checks: failed:$${failed:- none}"; \

@@ -7,7 +7,7 @@ CHECK_SEED ?= 1
 
 .PHONY: scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization own-checks \
 	clock-report clock-report-wrong timing-515 timing-515-wrong eco-pin-order eco-pin-order-wrong \
-	eco-changes eco-changes-wrong eco-checks
+	eco-changes eco-changes-wrong eco-slvt eco-checks
 
 # Scan shift through every chain
 SCAN_NETLIST ?= $(BUILD)/flow/6_place.v
@@ -49,8 +49,8 @@ x-check-wrong:
 		|| { echo "x-check-wrong: cfg_bvalid was not found unknown"; echo "x-check-wrong: FAIL"; exit 1; }
 	@echo "x-check-wrong: PASS, the check failed on cfg_bvalid"
 
-# SLVT share of the standard cells
-SLVT_NETLIST ?= $(BUILD)/flow/6_place.v
+# SLVT share of the standard cells, on the routed netlist that is handed over
+SLVT_NETLIST ?= $(FINAL_NETLIST)
 SLVT_LIMIT ?= 32
 
 slvt:
@@ -182,6 +182,7 @@ ECO_BASE_DEF ?= $(BUILD)/flow/final.def
 ECO_DEF ?= $(BUILD)/eco/final.def
 ECO_BASE_PINS ?= $(BUILD)/flow/views/joliet_xp_pins.txt
 ECO_PINS ?= $(BUILD)/eco/views/joliet_xp_pins.txt
+ECO_NETLIST ?= $(BUILD)/eco/final.v
 ECO_CHANGE_LIMIT ?= 4.0
 
 eco-pin-order:
@@ -215,10 +216,14 @@ eco-changes-wrong:
 		echo "eco-changes-wrong: the check passed a limit of 0.5%"; echo "eco-changes-wrong: FAIL"; exit 1; fi
 	@echo "eco-changes-wrong: PASS, the check failed at a limit of 0.5%"
 
+# SLVT share of the routed ECO netlist
+eco-slvt:
+	@python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) $(ECO_NETLIST)
+
 # Every check and its failure on a bad input
 OWN_CHECKS := scan-shift scan-shift-wrong x-check x-check-wrong slvt slvt-wrong utilization \
 	clock-report clock-report-wrong timing-515 timing-515-wrong
-ECO_CHECKS := eco-pin-order eco-pin-order-wrong eco-changes eco-changes-wrong
+ECO_CHECKS := eco-pin-order eco-pin-order-wrong eco-changes eco-changes-wrong eco-slvt
 
 # Run a list of checks to the end and count them: $(call run_checks,NAME,CHECKS)
 define run_checks
