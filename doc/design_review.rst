@@ -131,12 +131,14 @@ that change with its RTL patch, by a reviewer who had no part in it.
        and -53 ps at 515 ps, with six gates after the pin and about 100 µm of
        wire. The same netlist must pass at both budgets.
      - high
-     - The ``tx_credit`` pin is registered on entry. The credit loop grows
-       from four to five cycles, so a link moves ``min(1, DEPTH/5)`` flits a
-       cycle, and ``DEPTH`` is set to 5, which the cell count also chose. At
-       depth 4 the link would lose a fifth of its rate.
-     - workload (mesh flits per cycle is 1.0 at depth 5), placed timing at
-       the 515 ps what-if (runs/)
+     - Every grant, count and input update is computed from registers, and
+       the ``tx_credit`` pin enters each of them last, in a final AND or
+       multiplexer. A credit is spent in the cycle it is on the pin, so the
+       loop is four cycles and a link moves ``min(1, DEPTH/4)`` flits a cycle,
+       three per four cycles at depth 3 and one a cycle at depths 4 and 5.
+     - workload at depth 5 (1.0 flit a cycle) and at depth 3
+       (``make bench-depth3``, 0.75), placed timing at the 515 ps what-if,
+       ``timing-515`` and the ECO's sign-off (runs/)
    * - R11
      - The L2 resets while TxnID 5 is outstanding and abandons it. Its four
        chunks are still in flight, arrive after ``devN_up_in`` rises again and

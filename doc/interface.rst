@@ -8,8 +8,10 @@ or resource. How the block works, and where its numbers come from, is in
 *Joliet-XP specification*.
 
 The block has one parameter, ``DEPTH``, the number of slots in each mesh input
-buffer (5 in this design, legal 3 to 5). A testbench reads it from the ``ID``
-register rather than setting it.
+buffer (5 in this design, legal 3 to 5). A mesh link with the reset credit
+limit carries three flits per four cycles at depth 3 and one flit a cycle at
+depths 4 and 5. A testbench reads ``DEPTH`` from the ``ID`` register rather
+than setting it.
 
 
 Ports
@@ -187,8 +189,8 @@ neighbour on that side, and ``tx`` what it sends.
    * - ``tx_credit``
      - in
      - 1
-     - one pulse per credit from the neighbour, registered on entry and
-       usable from the next cycle
+     - one pulse per credit from the neighbour, usable by a grant in the same
+       cycle
    * - ``up_in``
      - in
      - 1
@@ -740,8 +742,8 @@ Router
    * - Flits from one input to one output
      - They leave in arrival order. Across inputs the order is free.
    * - A credit arrives on ``tx_credit`` in the cycle the output is requested
-     - The pin is registered, so a grant can spend it in the next cycle at
-       the earliest.
+     - A grant spends it in that cycle, and the flit is on ``tx_flit`` two
+       cycles later.
    * - A flit whose route is illegal (U-turn, or E or W input to N or S)
      - Not written. ``ROUTE_ERR`` of its input adds one. Its slot stays free,
        so its credit is issued again.
