@@ -371,6 +371,10 @@ $(METAL_ECO)/10_final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(ECO)/
 		sed -n 's/^gds layers: /  /p' $*/reports/gds_layers.txt | tail -n +2; } > $@
 	@rm -f $@.tmp
 
+# Each change list also reads the layout it was made on
+$(METAL_BASE)/reports/metal_changes.txt: $(FLOW)/final.def $(FLOW)/final.gds
+$(METAL_ECO)/reports/metal_changes.txt: $(ECO)/final.def $(ECO)/final.gds
+
 metal-eco: $(METAL_BASE)/reports/metal_changes.txt $(METAL_ECO)/reports/metal_changes.txt
 	@python3 scripts/metal_changes.py --same-spares $(METAL_BASE)/reports/metal_eco_spares.txt \
 		$(METAL_ECO)/reports/metal_eco_spares.txt
