@@ -54,8 +54,9 @@ that change with its RTL patch, by a reviewer who had no part in it.
      - high
      - A write-one flush per device port in ``CTRL`` clears and counts the
        incomplete entries, and since R11 every entry of the port. The
-       specification gives the recovery sequence: mesh idle, flush, then
-       reuse of the TxnID.
+       specification gives the recovery sequence: ``enable`` alone after a
+       core reset, the mesh idle with the links up, flush, then reuse of the
+       TxnID.
      - store_recovery (reset between the chunks of a line, flush, reuse
        delivers the new data), errors (drop and flush counters), Murphi store
        model

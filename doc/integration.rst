@@ -519,9 +519,14 @@ The first AXI request is taken at the fourth ``axi_clk`` edge after ``rst_n``
 rises, or the fifth after ``axi_rst_n`` rises. ``CTRL.enable`` resets to 0, so
 the links stay down until software has written ``NODE`` and set ``enable``.
 The cycle-by-cycle rules are in *Joliet-XP interface*, section "Resets and the
-first cycle after". Link bring-up is in *Joliet-XP interface*, section "Mesh
-and inject links", and the L2's recovery after a reset or a link drop in
-*Joliet-XP specification*, section "Flush and recovery".
+first cycle after", and link bring-up in its section "Mesh and inject links".
+
+After a core reset, set ``enable`` in a write of its own, without a flush bit.
+The neighbours deliver the chunks that they hold for this stop only once its
+links are up, and a flush written with the first ``enable`` would act before
+they arrive. Flush a device port once no chunk of an abandoned read can still
+arrive. The recovery after a reset or a link drop is in *Joliet-XP
+specification*, section "Flush and recovery".
 
 
 Scan

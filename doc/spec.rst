@@ -511,13 +511,17 @@ follows.
 #. Treat every read that was outstanding on the port as lost. The L2 issues no
    new read on the port until step 5, and discards any line that arrives for
    an abandoned TxnID before then.
-#. Keep the mesh idle toward the port until no chunk of an abandoned TxnID can
-   still arrive. This is the system's job, for example by waiting until every
-   home node has answered or timed out.
 #. After a core reset, write ``NODE`` (and ``CREDIT_LIMIT`` if you do not use
-   the reset values) before setting ``CTRL.enable``. ``enable`` resets to 0, so
-   every ``up_out`` stays low and no credit is issued until then, and no flit
-   can be routed with the reset value of ``NODE``.
+   the reset values) and then ``CTRL`` with ``enable`` alone. ``enable``
+   resets to 0, so every ``up_out`` stays low and no credit is issued until
+   then, and no flit can be routed with the reset value of ``NODE``. If
+   ``enable`` was cleared at this stop, set it again in a write of its own.
+#. Keep the mesh idle toward the port, with every link on the way to it up,
+   until no chunk of an abandoned TxnID can still arrive. This is the system's
+   job, for example by waiting until every home node has answered or timed
+   out. A chunk that a neighbour holds for this stop leaves only after their
+   link is active again, because the neighbour's credit count stays at 0
+   while the link is inactive. This step therefore follows step 2.
 #. Write ``CTRL`` with the port's flush bit and ``enable`` set. A write always
    sets the whole word, so a flush written without ``enable`` also takes the
    links down.
@@ -532,7 +536,7 @@ read issued during recovery, so the two go together.
 
 A flush written while chunks are still arriving can clear an entry that would
 have completed, and a chunk that arrives after the flush for an abandoned
-TxnID starts a new partial entry. Steps 1 and 2 avoid both.
+TxnID starts a new partial entry. Steps 1 and 3 avoid both.
 
 
 Fill bus
