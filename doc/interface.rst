@@ -403,8 +403,9 @@ Release port
 A beat is transferred at a rising edge of ``clk`` where ``rel_valid`` and
 ``rel_ready`` are both high. While ``rel_valid`` is high and ``rel_ready`` is
 low, every ``rel_`` output holds its value. ``rel_valid`` falls without a
-transfer only when ``devN_up_in`` falls or the core domain enters reset, and
-the rest of that line is then lost.
+transfer only when ``devN_up_in`` falls, a flush of the port acts (low from F+2
+of the write, and a beat offered in F+1 is still transferred), or the core
+domain enters reset. The rest of that line is then lost.
 
 The four beats of a line leave in order, ``rel_beat`` 0 to 3. While
 ``rel_ready`` stays high they leave on consecutive cycles, and the next line
@@ -694,7 +695,7 @@ entries it cleared. Any write clears it, whatever the data.
        device link was inactive
    * - ``FLUSH_DEV0``, ``FLUSH_DEV1``
      - entries that held at least one chunk when a flush of that port
-       cleared them
+       cleared them. The line being read out is not counted.
 
 Access rules
 ------------
