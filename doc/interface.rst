@@ -900,7 +900,8 @@ reset.
      - From the third ``clk`` cycle after the one in which ``rst_n`` rises
    * - First request taken after ``rst_n``
      - The fourth ``axi_clk`` edge after ``rst_n`` rises, or the third for
-       the W of a write whose AW was taken before the reset
+       the missing half of a write whose other half was taken before the
+       reset
    * - First request taken after ``axi_rst_n``
      - The fifth ``axi_clk`` edge after ``axi_rst_n`` rises
    * - ``up_out`` follows ``CTRL.enable``, which resets to 0

@@ -752,8 +752,10 @@ cycles) while both clocks run. A shorter pulse may be missed.
        buffers, and every register and counter. Buffered flits and flits in
        flight to this stop are lost. The macros keep their contents, but no
        entry is valid. Every neighbour and both L2s see ``up_in`` fall. The
-       front end accepts no new request, and a request that it has already
-       accepted completes with SLVERR. The fill bus runs on.
+       front end accepts no new request. A request taken at a\ :sub:`r`, the
+       first ``axi_clk`` edge at which the front end samples the core reset,
+       completes with SLVERR, and one taken earlier with OKAY. The fill bus
+       runs on.
    * - ``axi_rst_n`` alone
      - Resets only the front end. Registers, counters, links and traffic are
        untouched. A request in progress is abandoned with no response.
