@@ -382,12 +382,13 @@ Mesh and inject links
 ---------------------
 
 A sender puts one flit on the pins for one cycle with ``valid`` high, and it
-may do so only while it holds a credit. Each pulse on a credit output gives the
-sender one credit. The stop never has more credits outstanding on an input
-than that input's limit, which is the smaller of its ``CREDIT_LIMIT`` field
-and its depth (``DEPTH`` for a mesh input, 3 for an inject port). A stop out of
-reset takes every flit that arrives with ``valid`` high. It checks for a free
-slot but not for a credit.
+may do so only while it holds a credit. A sender puts no flit on the pins later
+than the third cycle after the one in which either ``up`` wire of the link
+falls. Each pulse on a credit output gives the sender one credit. The stop
+never has more credits outstanding on an input than that input's limit, which
+is the smaller of its ``CREDIT_LIMIT`` field and its depth (``DEPTH`` for a
+mesh input, 3 for an inject port). A stop out of reset takes every flit that
+arrives with ``valid`` high. It checks for a free slot but not for a credit.
 
 The L2 on a device port is the sender for ``inj_`` and follows the same link
 rules as a neighbouring stop. It registers ``inj_credit`` and sends a flit one
