@@ -428,8 +428,9 @@ The front end holds one request at a time. It raises the readies of a request
 at the ``axi_clk`` edge that first samples its valid (``cfg_awready`` and
 ``cfg_wready`` together for a write, ``cfg_arready`` for a read), so a request
 is taken at the next edge at the earliest. A read and a write that wait
-together are taken in turn, the kind other than the last request taken first,
-and the write first after a reset of the front end. ``cfg_bvalid`` or
+together are taken in turn: the front end raises the readies of the kind other
+than the one it last raised them for, and of the write first after a reset of
+the front end. ``cfg_bvalid`` or
 ``cfg_rvalid`` rises at the ``axi_clk`` edge after the one that takes the
 request, which for a write is the edge that takes the last of AW and W. The
 front end takes the next request two edges after the response handshake, so a

@@ -311,14 +311,11 @@ falls in cycle c, the neighbour registers it at the end of c and grants nothing
 from c+1. A flit that it granted in c reaches this stop's pins in c+2, the
 third inactive cycle here. Forgetting the issued credits at the end of the
 fourth inactive cycle is therefore safe, and holding ``up_out`` low for four
-cycles makes the neighbour see the same four cycles. A flit that arrives in
-c+3 is written as the issued credits are forgotten, so its slot counts as
-occupied. Once the link is active again, in c+4 at the earliest, the input
-credits every empty slot. A flit that arrives after c+3 takes a slot that has
-been credited again, and a later flit then finds no free slot and is dropped
-as a route error. Every sender, the L2 included, must therefore put its last
-flit on the pins by c+3 (*Joliet-XP interface*, section "Mesh and inject
-links").
+cycles makes the neighbour see the same four cycles. Once the link is active
+again, in c+4 at the earliest, the input credits every empty slot, so a flit
+that arrived after c+3 would take a slot credited again and a later flit would
+be dropped as a route error. A sender therefore puts no flit on the pins later
+than c+3 (*Joliet-XP interface*, section "Mesh and inject links").
 
 What each end does when the other changes state:
 
