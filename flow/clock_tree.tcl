@@ -635,6 +635,35 @@ for {set step 0} {$step < 16} {incr step} {
   set axi_port_net [[$block findBTerm axi_clk] getNet]
 }
 
+# Trim the delay buffers, the last first, each to the cell that leaves the
+# smallest gap, because a whole step is 17 ps
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match axi_clock_delay* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+set best_gap $gap
+foreach name [lreverse [lsort -dictionary $delay_buffers]] {
+  if {abs($best_gap) < 1.0} {
+    break
+  }
+  set best_cell [[[$block findInst $name] getMaster] getName]
+  foreach cell $clock_delay_trim_cells {
+    replace_cell $name $cell
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival axi_clk ss]}]
+    if {abs($gap) < abs($best_gap)} {
+      set best_gap $gap
+      set best_cell $cell
+    }
+  }
+  replace_cell $name $best_cell
+  puts [format "clock tree: %s is %s, axi_clk %.1f ps ahead of clk" $name $best_cell $best_gap]
+}
+
 # Keep the clock cells and nets as built
 foreach inst [$block getInsts] {
   if {[string match axi_clock_delay* [$inst getName]]} {

@@ -193,6 +193,9 @@ set macro_root_buffer BUFx12_ASAP7_75t_SL
 set macro_trunk_layers M6-M7
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
+# Cells tried for each delay buffer, a few ps faster and slower than the
+# step, because a whole step left the tree means 10.4 ps apart (run r17)
+set clock_delay_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 # Repair hold 12 ps past zero. Extraction took up to 9 ps from an input port's
 # hold at FF after repair at the global routes, and sign-off times each corner alone.
 set hold_margin 12
