@@ -67,7 +67,7 @@ slvt-wrong:
 
 # Utilization of the placed and routed databases
 UTILIZATION_PLACED_DB ?= $(BUILD)/flow/6_place.odb
-UTILIZATION_ROUTED_DB ?= $(lastword $(sort $(wildcard $(BUILD)/flow/*_route.odb)))
+UTILIZATION_ROUTED_DB ?= $(FINAL_DB)
 
 utilization:
 	@mkdir -p $(CHECKS)
@@ -75,7 +75,7 @@ utilization:
 	for entry in placed=$(UTILIZATION_PLACED_DB) routed=$(UTILIZATION_ROUTED_DB); do \
 		stage=$${entry%%=*}; database=$${entry#*=}; \
 		if [ -z "$$database" ] || [ ! -f "$$database" ]; then \
-			echo "utilization: no $$stage database ($${database:-none matches $(BUILD)/flow/*_route.odb})"; \
+			echo "utilization: no $$stage database ($${database:-none given})"; \
 			failed=1; continue; fi; \
 		echo "utilization: reading $$database"; \
 		if ! UTILIZATION_STAGE=$$stage UTILIZATION_DB=$$database $(PNR) -exit scripts/utilization.tcl \
