@@ -214,6 +214,11 @@ ci:
 bench:
 	bash tb/run_bench.sh
 
+# The same bench with the stop built at DEPTH 3, in build/tb_depth3
+.PHONY: bench-depth3
+bench-depth3:
+	BENCH_DEPTH=3 bash tb/run_bench.sh
+
 # Sign-off of the sources, the bench and its mutants
 signoff-sources:
 	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/sources
