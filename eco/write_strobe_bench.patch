@@ -51,7 +51,7 @@ diff -ruN a/model/jx_ref_pkg.sv b/model/jx_ref_pkg.sv
 diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
 --- a/tb/jx_bench.sv
 +++ b/tb/jx_bench.sv
-@@ -148,6 +148,9 @@
+@@ -154,6 +154,9 @@
    logic [33:0] axi_r_prev;
    longint axi_write_taken;
    longint axi_read_taken;
@@ -61,7 +61,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
    int c2_flits;
    int c2_beats;
    bit axi_hold_in_reset;
-@@ -790,7 +793,8 @@
+@@ -802,7 +805,8 @@
                       channel, risen, taken + 2, taken));
    endtask
  
@@ -71,7 +71,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
      int aw_wait;
      int w_wait;
      int b_wait;
-@@ -808,6 +812,9 @@
+@@ -820,6 +824,9 @@
      w_done = 0;
      axi_aborted = 0;
      axi_write_taken = 0;
@@ -81,7 +81,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_core_lost = 0;
      response = 2'bxx;
      timeout = 0;
-@@ -830,7 +837,10 @@
+@@ -842,7 +849,10 @@
          else begin
            pins.cfg_wvalid = 1'b1;
            pins.cfg_wdata = data;
@@ -93,7 +93,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
          end
        end
        pins.cfg_bready = (b_wait == 0) ? 1'b1 : 1'($urandom);
-@@ -846,6 +856,13 @@
+@@ -858,6 +868,13 @@
          axi_resets_taken = resets.core_resets;
          axi_core_lost = !resets.core_sync || axi_resets_taken != axi_resets_first;
        end
@@ -107,7 +107,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
        axi_cycle();
        if (!pins.axi_rst_n && !axi_hold_in_reset) begin
          axi_abort();
-@@ -860,6 +877,7 @@
+@@ -872,6 +889,7 @@
          w_done = 1;
          pins.cfg_wvalid = 1'b0;
          pins.cfg_wdata = $urandom;
@@ -115,7 +115,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
        end
        timeout++;
        if (timeout > 400) begin
-@@ -868,7 +886,7 @@
+@@ -880,7 +898,7 @@
          return;
        end
      end
@@ -124,7 +124,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_expect_b = 1;
      timeout = 0;
      b_shake = 0;
-@@ -897,6 +915,11 @@
+@@ -909,6 +927,11 @@
        end
      end
      check_response_rise("b", axi_write_taken, b_risen, response);
@@ -136,7 +136,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_expect_b = 0;
      pins.cfg_bready = 1'b0;
    endtask
-@@ -1036,26 +1059,28 @@
+@@ -1048,26 +1071,28 @@
    endtask
  
    // Register access with the expected response
@@ -172,7 +172,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
    endtask
  
    task read_reg(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
-@@ -2957,6 +2982,308 @@
+@@ -3039,6 +3064,308 @@
      check_counters();
    endtask
  
@@ -481,7 +481,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
    // Response rules on axi_clk: held until taken or until A2, none unasked
    task axi_monitor();
      forever begin
-@@ -3150,6 +3477,9 @@
+@@ -3232,6 +3559,9 @@
      axi_r_prev = 0;
      axi_write_taken = 0;
      axi_read_taken = 0;
@@ -491,7 +491,7 @@ diff -ruN a/tb/jx_bench.sv b/tb/jx_bench.sv
      axi_hold_in_reset = 0;
      axi_core_lost = 0;
      c2_flits = 0;
-@@ -3281,6 +3611,11 @@
+@@ -3362,6 +3692,11 @@
          "reset_release": test_reset_release();
          "flush_count": test_flush_count();
          "pick_timing": test_pick_timing();
@@ -507,7 +507,7 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -8,5 +8,5 @@
- +test=back_to_back        first grants after reset in input order, back-to-back flits from one input to different outputs in exactly three cycles, beat 0 nine cycles after the last chunk, a head waiting for a blocked output, rotating priority
+ +test=back_to_back        first grants after reset in input order, back-to-back flits from one input to different outputs in exactly three cycles, beat 0 nine cycles after the last chunk, a head waiting for a blocked output, rotating priority, also with the receiver stalling so that cycles without a grant fall between grants
  +test=release_ready       rel_ready patterns with order and no gaps, one line per four cycles with rel_ready high, rotating release order over every group of TxnIDs
  +test=errors              illegal turns, flits into full mesh and three-slot inject buffers, duplicate and late chunks, counter clear and read meeting an increment at the exact cycle, saturation
 -+test=config              reset values (ID version 2 with the inject depth), read back with inject limits saturating at 3, SLVERR addresses, writes to ID and STATUS, byte offsets, reads beside writes, AXI channel orders, STATUS per link, credit limits changed in mid-traffic
