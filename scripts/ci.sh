@@ -36,6 +36,8 @@ step signoff-sources signoff run signoff/joliet_xp.toml --only "$SIGNOFF_CI_CHEC
 # Performance model
 step perf-model python3 model/perf_model.py
 
+step bench-depth3 make bench-depth3
+
 # Flow through global placement, with its own checks, then detailed placement
 step flow make ci-flow
 step place make place-ci
