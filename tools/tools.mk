@@ -71,7 +71,7 @@ equivalence-eco: $(BUILD)/eco/final.v
 # The first case is one that the testbench catches, and has to be found not equivalent.
 MUTANT_OBSERVABLE ?= tests/cases/mutant_0_request_address_bit9.patch
 MUTANT_SURVIVORS ?= tests/cases/mutant_28_partner_up_reset.patch tests/cases/mutant_92_flush0_gate_enable.patch \
-	tests/cases/mutant_100_store0_changed.patch tests/cases/mutant_108_low_cycles_bit0.patch
+	tests/cases/mutant_101_store0_changed.patch tests/cases/mutant_110_low_cycles_bit0.patch
 MUTANT_WALL_S ?= 540
 
 .PHONY: mutant-equivalence
