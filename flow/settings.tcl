@@ -171,9 +171,12 @@ set clock_balance_tolerance 3.0
 # fill bus's, whose registers take flits from the ports, and the input ports'
 # hold counts from the mean: r14 had 2.2 ps between them and the target and
 # 1,792 HB cells, t64 (four macro roots on the port) 1.1 ps and 2,040, and
-# t65 2.0 ps and 1,821.
+# t65 2.0 ps and 1,821. The target is the latest gate's mean itself since
+# release 1.5: its fill-bus gate came 3.7 ps after the next, and 2 ps of room
+# left the routed mean at 221.1 ps, over the 220 ps bar; t70 with none gave
+# 219.4 ps and 1,761 HB cells.
 set clock_target_floor 220.0
-set clock_target_room 2.0
+set clock_target_room 0.0
 set clock_balance_rounds 16
 # The SRAM clock branches are SLVT. They must lead the register tree at FF,
 # where their long wires speed up less than its cells do, and SLVT takes
