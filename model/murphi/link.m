@@ -19,8 +19,13 @@ const
   -- true: the output register only drives tx_valid while the link is active
   TX_GATED : false;
 
-  -- true: check for a grant every cycle after WARM cycles free of stalls and resets
-  RATE_CHECK : false;
+  -- true: register tx_credit on entry and spend it a cycle later, the
+  -- five-cycle loop that was rejected
+  TX_CREDIT_REG : false;
+
+  -- flits the link must carry in every four cycles after WARM cycles free of
+  -- stalls and resets: 4, 3, or 0 for no rate check
+  RATE : 0;
   WARM : 2;
 
 type
@@ -47,7 +52,8 @@ var
   a : end_t;
   b : end_t;
 
-  credit_in : boolean;
+  -- stays low unless TX_CREDIT_REG
+  tx_credit_q : boolean;
   count : 0..7;
   xbar : flit_t;
   outreg : flit_t;
@@ -64,6 +70,13 @@ var
   stuck : 0..STUCK_MAX;
   moved : boolean;
   warm : 0..WARM;
+  since_miss : 0..3;
+
+-- credit the transmitter can spend this cycle
+function offered() : boolean;
+begin
+  return TX_CREDIT_REG ? tx_credit_q : credit & b.sync2;
+end;
 
 procedure clear_flit(var f : flit_t);
 begin
@@ -112,6 +125,10 @@ end;
 
 startstate "after reset"
 begin
+  if RATE != 0 & RATE != 3 & RATE != 4 then
+    error "rate setting not 0, 3 or 4 flits";
+  endif;
+
   a.enable := true;
   a.sync1 := true;
   a.sync2 := true;
@@ -122,7 +139,7 @@ begin
   a.rst_low := 0;
   b := a;
 
-  credit_in := false;
+  tx_credit_q := false;
   count := 0;
   clear_flit(xbar);
   clear_flit(outreg);
@@ -139,6 +156,7 @@ begin
   stuck := 0;
   moved := false;
   warm := 0;
+  since_miss := 3;
 end;
 
 ruleset send : 0..2; pop_req : boolean; a_rst : boolean; b_rst : boolean;
@@ -155,6 +173,7 @@ var
   a_active : boolean;
   b_active : boolean;
   credit_pin : boolean;
+  spend : boolean;
   grant : boolean;
   tx : boolean;
   new_count : 0..8;
@@ -177,13 +196,14 @@ begin
   a_active := a.up & a.up_in_q;
   b_active := b.up & b.up_in_q;
 
-  -- transmitter allocation on the registered credit
+  -- transmitter allocation
   credit_pin := credit & b_sync;
-  grant := a.unit & a_active & send != 0 & (count != 0 | credit_in);
+  spend := offered();
+  grant := a.unit & a_active & send != 0 & (count != 0 | spend);
   tx := outreg.valid & a_sync & (!TX_GATED | a_active);
 
   if a.unit & a_active then
-    new_count := count + (credit_in ? 1 : 0) - (grant ? 1 : 0);
+    new_count := count + (spend ? 1 : 0) - (grant ? 1 : 0);
     if new_count > LIMIT then
       error "credit beyond the limit";
     endif;
@@ -269,21 +289,34 @@ begin
   endif;
 
   -- rate watch
-  if RATE_CHECK then
+  -- A cycle without a grant breaks three in four when another one came in
+  -- the three warm cycles before it (since_miss below 3).
+  if RATE != 0 then
     if a.unit & a_sync & b.unit & b_sync & a_active & b_active & send != 0 & pop_req then
       if warm < WARM then
         warm := warm + 1;
-      elsif !grant then
-        error "link carries a flit every cycle once warm";
+      elsif grant then
+        if since_miss < 3 then
+          since_miss := since_miss + 1;
+        endif;
+      else
+        if RATE = 4 then
+          error "link carries a flit every cycle once warm";
+        endif;
+        if since_miss < 3 then
+          error "link carries three flits in every four cycles once warm";
+        endif;
+        since_miss := 0;
       endif;
     else
       warm := 0;
+      since_miss := 3;
     endif;
   endif;
 
   -- edge: transmitter
   if a.unit then
-    credit_in := credit_pin;
+    tx_credit_q := TX_CREDIT_REG & credit_pin;
     count := new_count;
     outreg := xbar;
     if grant then
@@ -299,7 +332,7 @@ begin
       clear_flit(xbar);
     endif;
   else
-    credit_in := false;
+    tx_credit_q := false;
     count := 0;
     clear_flit(xbar);
     clear_flit(outreg);
@@ -351,12 +384,12 @@ invariant "receiver never promises more than its limit"
 
 invariant "every credit and flit in flight is covered by an issued credit"
   (b.unit & b.sync2)
-  -> issued >= (credit ? 1 : 0) + (credit_in ? 1 : 0) + (xbar.valid ? 1 : 0)
+  -> issued >= (credit ? 1 : 0) + (tx_credit_q ? 1 : 0) + (xbar.valid ? 1 : 0)
                 + (outreg.valid ? 1 : 0);
 
 invariant "credits conserved while the link is active"
   (a.unit & a.sync2 & b.unit & b.sync2 & a.up & a.up_in_q & b.up & b.up_in_q)
-  -> issued = count + (credit ? 1 : 0) + (credit_in ? 1 : 0) + (xbar.valid ? 1 : 0)
+  -> issued = count + (credit ? 1 : 0) + (tx_credit_q ? 1 : 0) + (xbar.valid ? 1 : 0)
               + (outreg.valid ? 1 : 0);
 
 invariant "link never stalls while active with an empty buffer"
@@ -368,8 +401,8 @@ liveness "a flit can always still move"
 cover "credit reaches an inactive transmitter"
   credit & b.sync2 & !(a.up & a.up_in_q);
 
-cover "registered credit discarded by an inactive transmitter"
-  credit_in & a.unit & a.sync2 & !(a.up & a.up_in_q);
+cover "credit dropped by an inactive transmitter out of reset"
+  offered() & a.unit & a.sync2 & !(a.up & a.up_in_q);
 
 cover "flit reaches an inactive receiver"
   outreg.valid & a.sync2 & b.unit & !(b.up & b.up_in_q);
