@@ -272,8 +272,7 @@ reset limit ``L = DEPTH`` this is three flits per four cycles at depth 3 and
 one flit a cycle at depths 4 and 5. The rate holds when the receiver grants
 each flit in the cycle after it is written. Contention at the receiver
 lengthens the loop, and the link then runs below one flit a cycle until the
-contention clears. At depth 5, the depth chosen (see Sizes), one cycle of
-contention per flit still leaves one flit a cycle.
+contention clears.
 
 An inject port has three slots. Count its loop ``T`` from a flit on the
 ``inj_flit`` pins to the next flit sent with the same credit. The stop grants
@@ -1063,8 +1062,9 @@ set the floorplan.
      - buffer placed close to its pins
    * - ``tx_credit`` pin to grant, read pointer and credit register
      - 943 ps
-     - from an output's edge across the centre to the farthest input, about
-       360 ps at the 515 ps budget, with the pin in the last gates (R10)
+     - from an output's edge across the centre to the farthest input, up to
+       200 µm; at the 515 ps budget about 330 ps of cells and wire after
+       uncertainty, setup and 5% OCV, with the pin in the last gates (R10)
    * - head routes to allocator to grant and read pointer
      - 943 ps
      - across the centre
@@ -1155,8 +1155,8 @@ each extra slot adds 704 flops over the four mesh inputs.
      - 4,590 µm²
 
 With the four-cycle credit loop depth 4 would also carry one flit a cycle.
-Depth 5 is nearer 47,000 cells and keeps one credit beyond the loop (see Credit
-loop), so ``DEPTH`` is 5. Neither depth
+``DEPTH`` stays 5, the depth of the layouts since release 1.0, which is
+nearer 47,000 cells. Neither depth
 comes near the planned 47,000 cells, which rested on a guess that ASAP7's
 small cells give more than the hand count. The planned size is corrected to
 the size as built, about 27,000 synthesized cells, and the design is neither
