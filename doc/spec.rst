@@ -1466,21 +1466,28 @@ deadlock, and ``make model`` runs them.
 Findings
 --------
 
-The link model has one sender and one receiver at depths 2, 3 and 5, with the
-registered credit pin, both ``up`` levels, enable changes and a reset at either
-end, and flits in flight. The store model has two TxnIDs and four chunks a line
-in any order, the write stage, both arbiter stages, a skid buffer of four,
-``rel_ready`` stalls, the device link drop and the flush. Their runs, state
-counts and what each leaves out are in the models' own README. They found:
+The link model has one sender and one receiver at depths 2 to 5, with the
+``tx_credit`` pin spent in its own cycle, both ``up`` levels, enable changes
+and a reset at either end, and flits in flight. It checks the rate of the
+four-cycle loop with the next hop ready in every cycle, one flit a cycle at
+depths 4 and 5 and three flits in every four cycles at depth 3. A setting
+puts back the register on ``tx_credit`` as the alternative that was rejected.
+The store model has two TxnIDs and four chunks a line in any order, the write
+stage, both arbiter stages, a skid buffer of four, ``rel_ready`` stalls, the
+device link drop and the flush. Their runs, state counts and times are in the
+models' own README. They found:
 
 * ``up_out`` must stay low at least as many cycles as the receiver waits before
-  it forgets its issued credits. With a hold of three, credits registered into
-  an inactive sender are lost for good and the link deadlocks. Four and four
+  it forgets its issued credits. With a hold of three, credits that reach an
+  inactive sender are lost for good and the link deadlocks. Four and four
   have one cycle of margin over the last flit in flight.
 * ``tx_valid`` must not be gated by the link state, or a flit granted in the
   cycle that ``enable`` falls is lost (design review, row R2).
-* With the registered credit pin a link grants every cycle at depth 5, and at
-  depth 4 it has no credit one cycle in five.
+* With the credit pin spent in its own cycle a link grants in every cycle once
+  warm at depths 4 and 5, and in three of every four cycles at depth 3. With
+  the registered pin of the rejected alternative the loop is five cycles long,
+  and the link has no credit one cycle in five at depth 4 and two cycles in
+  five at depth 3 (row R10).
 * A skid buffer of two leaves a gap inside a line, and three is the least that
   does not (row R1).
 * A flush of incomplete entries alone leaves a complete line of an abandoned
@@ -1490,9 +1497,17 @@ counts and what each leaves out are in the models' own README. They found:
   two cycles after the pick. Lines of four chunks cannot be taken twice, but the
   margin is one cycle, so the arbiter must not lose a stage.
 
+The link model leaves out the other direction of the link, the competition
+between inputs for an output, writes to ``CREDIT_LIMIT`` while traffic flows,
+the inject ports, the route-error counter and the arrival time of
+``tx_credit`` within the cycle. It checks the grant rule as a whole and not the
+allocator's split into grants on the count and grants on the pin. The store
+model leaves out the drop and flush counters, the layout of the meta word,
+TxnIDs beyond two, and chunks of a use older than the one before.
+
 Each counterexample is written out step by step beside the models, and the
 testbench replays them in the runs link_toggle (hold and forget, ungated
 ``tx_valid``), workload (rate at depth 5), release_ready (skid depth) and
 store_recovery (flush). ``make model-break`` shows each model's main check
 firing on a broken rule, and ``make model-hazards`` shows each rejected
-alternative failing.
+alternative failing, the registered credit pin among them.
