@@ -1507,7 +1507,8 @@ TxnIDs beyond two, and chunks of a use older than the one before.
 
 Each counterexample is written out step by step beside the models, and the
 testbench replays them in the runs link_toggle (hold and forget, ungated
-``tx_valid``), workload (rate at depth 5), release_ready (skid depth) and
+``tx_valid``), workload (rate at depths 5 and 3, ``make bench`` and
+``make bench-depth3``), release_ready (skid depth) and
 store_recovery (flush). ``make model-break`` shows each model's main check
 firing on a broken rule, and ``make model-hazards`` shows each rejected
 alternative failing, the registered credit pin among them.
