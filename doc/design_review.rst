@@ -13,7 +13,9 @@ the design was changed only where the test failed. Row R16 comes from the
 review of the gated SRAM clocks, before they landed. Rows S1 to S5 come from
 the review of the plan for spare cells (release 1.3) and the write-strobe
 change as a metal-only ECO (release 1.4), and rows W1 to W4 from the review of
-that change with its RTL patch, by a reviewer who had no part in it.
+that change with its RTL patch, by a reviewer who had no part in it. Rows C1
+to C5 come from the review of the four-cycle credit loop (release 1.5), by a
+reviewer who had no part in it and read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +310,46 @@ that change with its RTL patch, by a reviewer who had no part in it.
        (run q01). The RTL patch now keeps a refused beat with a lost core in
        every state, as the layouts do.
      - equiv and rtl of the 1.4 sign-off (both passed in run q02)
+   * - C1
+     - The ``tx_credit`` pin now reaches the farthest input's read pointer and
+       credit register in its own cycle: up to 200 µm from the east pin to
+       the west input, with about 330 ps of cells and wire at the 515 ps
+       budget after uncertainty, setup and 5% OCV. The placed what-if has
+       ideal clocks and no hold cells, and the ECO could not put a register
+       back, since it may not change logic.
+     - high
+     - The pin enters every grant, count and input update last (row R10).
+       The change was kept only after the routed base and its port ECO met
+       515 ps after their routed hold repairs (runs r19 and e16).
+     - ``timing-515`` on the routed base, the port ECO's sign-off
+   * - C2
+     - The interface said that ``tx_credit`` is registered on entry and
+       usable from the next cycle, so a testbench written from it would
+       predict every grant a cycle late.
+     - medium
+     - The interface's ``tx_credit`` row and the router's case say that a
+       grant spends a credit in the cycle it arrives.
+     - workload and the transmitter's credit check in every bench run
+   * - C3
+     - The link model and the findings still had the registered pin, and no
+       run measured a link at depth 3.
+     - medium
+     - The link model spends the pin in its own cycle and checks the rate at
+       depths 3, 4 and 5; the registered pin stays as the rejected
+       alternative. The bench runs at depth 3 as well.
+     - ``make model``, ``make model-hazards``, ``make bench-depth3``
+   * - C4
+     - The change is a change of logic in a frozen, signed-off design. The
+       port ECO may change no logic, and a metal-only change cannot resize
+       the cells that a register's launch had sized.
+     - medium
+     - Release 1.5 freezes the new RTL and rebuilds and signs off the base,
+       the port ECO and the write-strobe change on each.
+     - the release 1.5 sign-off runs
+   * - C5
+     - The plan said that depth 5 keeps one flit a cycle through a cycle of
+       contention per flit. With the receiver blocked at random, depths 4
+       and 5 carry the same rate.
+     - low
+     - The claim is dropped. ``DEPTH`` stays 5, as built.
+     - none, a change of the plan's text
