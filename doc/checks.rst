@@ -4,9 +4,10 @@ Joliet-XP own checks
 
 Joliet-XP carries 10,014 scan flops in 16 chains (chain 1 holds the 78 flops
 of ``axi_clk``, the others are on ``clk``), resets every handshake output
-through the reset synchronizers, and is built from ASAP7 cells in RVT and LVT.
+through the reset synchronizers, and is built from ASAP7 cells in RVT and LVT,
+with SLVT cells in the SRAM clock branches and the ``axi_clk`` delay chain.
 The checks below cover what the sign-off does not measure: that each chain
-shifts end to end on the placed netlist, that no control output is unknown
+shifts end to end on the routed netlist, that no control output is unknown
 after reset, how many cells are SLVT, the utilization of the placed and
 routed block, the clock trees of each register group and of the macros, and
 routed timing at the mesh budget of the ECO, for the ECO its pin order and
@@ -29,16 +30,16 @@ input and passes only if the check fails there for the expected reason.
      - Reads
      - Passes when
    * - ``scan-shift``
-     - ``build/flow/6_place.v``, ``build/flow/reports/scan_chains.rpt``
+     - ``build/flow/final.v``, ``build/flow/reports/scan_chains.rpt``
      - every chain shifts its pattern at the length and parity of the report
    * - ``x-check``
      - the RTL of ``design.json`` and ``model/*.v``
      - no control output is X or Z in any cycle after reset
    * - ``slvt``
-     - ``build/flow/6_place.v``
+     - ``build/flow/final.v``, the routed netlist that is handed over
      - SLVT cells are at most 32% of the standard cells
    * - ``utilization``
-     - ``build/flow/6_place.odb`` and the routed database
+     - ``build/flow/6_place.odb`` and ``build/flow/10_final.odb``
      - both databases exist and report their utilization
    * - ``clock-report``
      - ``build/flow/10_final.odb``, ``final.spef`` and ``final.v``
@@ -60,9 +61,12 @@ input and passes only if the check fails there for the expected reason.
      - ``build/flow/final.def`` and ``build/eco/final.def``
      - the ECO added, removed, resized or moved at most 4% of the base's
        cells
+   * - ``eco-slvt``
+     - ``build/eco/final.v``
+     - SLVT cells are at most 32% of the ECO's standard cells
    * - ``eco-checks``
-     - the two above
-     - both ECO checks and their ``-wrong`` targets pass
+     - the three above
+     - every ECO check and the ``-wrong`` targets pass
    * - ``handoff``
      - both layouts' views and the reports of both sign-offs
      - both hand-off folders are complete, and each SDC reads back with no
@@ -185,8 +189,36 @@ their number depends on the row length rather than on the design. Tie cells
 are counted. Macros are not standard cells and are never counted. The check
 fails when SLVT cells are more than 32% of the counted cells (``SLVT_LIMIT``).
 
-It reads ``build/flow/6_place.v`` by default. Set ``SLVT_NETLIST`` to the final
-netlist once the block is routed.
+``make slvt`` reads the routed netlist of the base, ``build/flow/final.v``
+(``FINAL_NETLIST``, which the 1.4 own checks point at the 1.4 base), and
+``make eco-slvt`` that of the port ECO, ``build/eco/final.v`` (``ECO_NETLIST``,
+the 1.4 port ECO's in ``strobe-eco-checks``). The SLVT cells are placed by the
+clock tree and the routed stages, after the placement netlist is written.
+
+.. list-table:: SLVT share of the routed netlists (release 1.5, runs r19, e16, m04, m05)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - SLVT cells
+     - Cells counted
+     - Share
+   * - base
+     - 46
+     - 34,872
+     - 0.13%
+   * - port ECO
+     - 46
+     - 35,060
+     - 0.13%
+   * - 1.4 base
+     - 46
+     - 34,872
+     - 0.13%
+   * - 1.4 port ECO
+     - 46
+     - 35,060
+     - 0.13%
 
 ``make slvt-wrong`` runs it on ``tests/cases/slvt_heavy.v``, in which 4 of 7
 standard cells are SLVT (57%). The file also holds 8 taps, fillers and decaps,
@@ -692,8 +724,12 @@ the block never sees.
 Results
 -------
 
-The target ran on the frozen RTL of d6e98a1 in 19 minutes. Each synthesis
-took 13 to 20 s, and the run time below is that of the equivalence job.
+The target ran on the RTL of release 1.5 (commit cb1c8ff) in about 18
+minutes. Each synthesis took 10 to 11 s, and the run time below is that of
+the equivalence job. The four mutants lie in modules that release 1.5 left
+unchanged, and they are the survivors of release 1.4 under new numbers (100
+and 108 there), because the new credit logic adds mutants ahead of them in
+the draw.
 
 .. list-table:: Sign-off mutants against the frozen RTL
    :header-rows: 1
@@ -707,41 +743,42 @@ took 13 to 20 s, and the run time below is that of the equivalence job.
      - ``u_link_dev0.partner_up`` loads ``dev0_up_in`` during the reset too
      - not equivalent (exit 1), the designs differ at ``dev0_rel_data[0]`` in
        frame 24, not confirmed in simulation
-     - 38 s
+     - 28 s
    * - 92 (control)
      - the clock-gate enable of ``u_cfg.u_registers.u_flush0`` is held high
      - undecided (exit 2), no relation between the registers was found within
        the budget
-     - 477 s
-   * - 100 (control)
+     - 423 s
+   * - 101 (control)
      - ``u_store0.u_bitmap.changed`` is held high
      - undecided (exit 2), no relation between the registers was found within
        the budget
-     - 462 s
-   * - 108 (control)
+     - 449 s
+   * - 110 (control)
      - bit 0 of the next ``u_link_dev0.low_cycles`` is held at 1, in and out
        of reset
      - not equivalent (exit 1), the designs differ at ``dev0_up_out`` in
        frame 26, only with ``axi_clk`` as fast as ``clk``
-     - 42 s
+     - 35 s
    * - 0 (caught)
      - ``u_cfg.u_axi.request_address[9]`` is held at 1
      - not equivalent (exit 1), the designs differ at ``cfg_rdata[0]`` in
        frame 24
-     - 71 s
+     - 46 s
 
-The two differences were examined further by hand, outside the target. The
+The two differences were examined further by hand, outside the target, on
+the RTL of release 1.4. The
 job was run again with its waveform switch (``tools/README.rst``), and the checker's inputs for every
 frame were replayed in the simulator on the frozen RTL and on the mutated
 copy, with registers starting at 0 and the macro's model. The replay of
 mutant 0 shows ``cfg_rdata`` differ as the checker found (one frame earlier in
-the replay's count), which shows that the replay follows the checker's frames. Mutant 108 differs at
+the replay's count), which shows that the replay follows the checker's frames. Mutant 110 differs at
 ``dev0_up_out`` in the same way. For mutant 28 no output differs in any of the
 25 frames, and the checker marks its witness as incomplete, so that difference
 is not confirmed. In its witness, ``dev0_up_in`` is high as the reset ends and
 flits are valid on most inputs.
 
-The witness of mutant 108 runs ``axi_clk`` at the rate of ``clk``, and the
+The witness of mutant 110 runs ``axi_clk`` at the rate of ``clk``, and the
 front end then sets ``CTRL.enable`` two cycles after the core reset ends,
 before ``low_cycles`` has counted to 3. A directed simulation with the
 block's clocks (``axi_clk`` at half the rate) and the fastest writes gave the
@@ -763,7 +800,8 @@ and the second from 1,031 to 3,129 cycles and 0.2 s. All twelve runs take
 6.7 s.
 
 Each test was run on a copy of ``rtl/``, ``tb/``, ``model/`` and
-``design.json`` with the survivor's patch applied, with the whole bench. Every
+``design.json`` of release 1.4 with the survivor's patch applied, with the
+whole bench. Every
 run passed on every patched copy, so none of the four is caught. The bench
 also passes all twelve runs on the unchanged RTL.
 
@@ -790,14 +828,14 @@ also passes all twelve runs on the unchanged RTL.
        after flushes of the empty port and of device port 1, and after its own
        clear, with ``FLUSH_DEV1`` beside it
      - 12 of 12 runs pass, not caught
-   * - 100
+   * - 101
      - ``pick_timing`` (``store_recovery``)
      - after a flush, a line of a low TxnID completes from three cycles
        before to six cycles after one of a high TxnID, never in the same
        cycle, so that no chunk waits. The earlier line leaves first, and a
        line completed four or more cycles later leaves second
      - 12 of 12 runs pass, not caught
-   * - 108
+   * - 110
      - ``link_reset`` (``resets``)
      - a ``CTRL.enable`` write held across the release of ``rst_n``, with
        ``rst_n`` rising just after an ``axi_clk`` edge and between two, taken
@@ -808,10 +846,13 @@ also passes all twelve runs on the unchanged RTL.
 
 The sign-off's mutation run was repeated with these tests
 (``signoff run signoff/joliet_xp.toml --only bench,mutants``, 154 s for the
-mutants). It caught 29 of 30 in all logic and 17 of 20 in control logic, and
-left the same four survivors: 28 in all logic, 92, 100 and 108 in control
-logic. Five more mutants of the draw were proved equivalent by the sign-off
-and replaced.
+mutants) on release 1.4. It caught 29 of 30 in all logic and 17 of 20 in
+control logic, and left the same four survivors. On release 1.5, ``make
+signoff-sources`` gave the same counts and survivors (28 in all logic, 92, 101
+and 110 in control logic). A mutant of the new credit logic (number 6, a grant
+of ``u_alloc_s`` held high on the pin's term) survived at first, since no test
+had idle cycles under contention; ``back_to_back`` now repeats its contention
+part with the receiver stalling half its cycles, and catches it.
 
 Weaknesses
 ----------
@@ -841,7 +882,7 @@ above check what the specification gives around each change.
   value. ``flush_count`` does not catch it. An assertion that the gated clock
   of ``u_flush0`` pulses only on reset, clear or a step, or a proof with more
   than 540 s, would show it.
-* Mutant 100 makes the first stage of ``u_store0.u_arbiter`` load in every
+* Mutant 101 makes the first stage of ``u_store0.u_arbiter`` load in every
   cycle and the winner register in every cycle after. The complete entries
   change only at an edge where a bitmap group's gate opens, which needs a set,
   a pick or a clear, and each of these raises the change flag. The rotation
@@ -851,7 +892,7 @@ above check what the specification gives around each change.
   in the same way. Every register of the mutant then holds the RTL's value in
   every cycle. ``pick_timing`` does not catch it. An assertion that the stage
   loads only after a bitmap change, or a longer proof, would show it.
-* Mutant 108 lets ``dev0_up_out`` rise after two low cycles where the RTL
+* Mutant 110 lets ``dev0_up_out`` rise after two low cycles where the RTL
   needs four, after a core reset and after each fall. It shows only if
   ``CTRL.enable`` acts in one of the first two cycles after the links leave
   reset, or fewer than four cycles after its own clear. ``CTRL.enable`` is a

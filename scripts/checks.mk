@@ -9,8 +9,8 @@ CHECK_SEED ?= 1
 	clock-report clock-report-wrong timing-515 timing-515-wrong eco-pin-order eco-pin-order-wrong \
 	eco-changes eco-changes-wrong eco-slvt eco-checks
 
-# Scan shift through every chain
-SCAN_NETLIST ?= $(BUILD)/flow/6_place.v
+# Scan shift through every chain of the routed netlist
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_REPORT ?= $(BUILD)/flow/reports/scan_chains.rpt
 
 scan_shift = python3 scripts/scan_shift.py --netlist $(1) --report $(SCAN_REPORT) --work $(2) \
