@@ -23,6 +23,36 @@ release 1.0 in runs f14 and f15 on commit ``faff017``; ``make signoff`` on
 any of these commits rebuilds it.
 
 
+Changes in release 1.5, since release 1.4
+=========================================
+
+Release 1.5 changes the transmitter of each mesh link and lays the block out
+again. The ports, the outline, the pin places, the constraints and the
+write-strobe change of release 1.4 stay as they were.
+
+* A pulse on ``mesh_*_tx_credit`` can now be spent by a grant in the cycle it
+  arrives, so its flit is on ``tx_flit`` two cycles after the credit, one
+  cycle earlier than in 1.4. The credit loop is four cycles long: a link with
+  the reset credit limit carries three flits per four cycles at ``DEPTH`` 3
+  and one a cycle at 4 and 5 (*Joliet-XP specification*, section "Credit
+  loop"). At the shipped depth of 5 the rates are those of 1.4.
+* ``tx_credit`` now feeds the allocator, the counts and the inputs' read
+  pointers and credit registers in its own cycle. Its budget is unchanged,
+  425 ps (515 ps in the ECO revision), and the routed base keeps +16.5 ps of
+  setup at 515 ps (run r19).
+* After a core reset, set ``CTRL.enable`` in a write of its own and flush a
+  device port only once no chunk of an abandoned read can still arrive (see
+  "Resets"). The block behaves as in 1.4; the sequence in 1.4's documents
+  could deliver stale data.
+* Both layouts are new: the timing models, abstract, netlist, DEF, SPEF and
+  GDS, and the scan chains, stitched again by place. Replace all of them
+  together. The ``clk`` insertion delay is 219.4 ps at SS (1.4: 216.6 ps),
+  and ``axi_clk`` meets it within 0.3 ps (see "Clocks").
+* The write-strobe change is made again in metal on both new layouts, with
+  the same six spares, and its change lists compare each 1.5 layout with and
+  without it. It cannot be made on a die built with 1.4, whose logic differs.
+
+
 Changes in release 1.4, since release 1.3
 =========================================
 

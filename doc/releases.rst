@@ -6,18 +6,21 @@ Joliet-XP is the DAT-channel crosspoint of one stop in the compute die's 8x8
 data mesh, one flat level (``joliet_xp``) in ASAP7 at 1.06 GHz. Every release
 builds two layouts from the same RTL and scripts: the base block, and the late
 ECO on it, which moves device port 1 to the north edge and raises the mesh
-budgets to 515 ps. The RTL is that of release 1.0, frozen at commit
-``ec502b7``, and the outline of 194.616 x 131.220 µm stands in the locked
-limits (``die_area_um2`` at most 25,538 µm²). The releases after 1.0 change
-the flow that lays this RTL out, above all its clock trees and hold cells.
-Release 1.3 adds spare cells, and release 1.4 changes one function with them
-in metal alone, through a patch of the RTL on a copy.
+budgets to 515 ps. Releases 1.0 to 1.4 have the RTL of release 1.0, frozen
+at commit ``ec502b7``, and the outline of 194.616 x 131.220 µm stands in the
+locked limits (``die_area_um2`` at most 25,538 µm²). Releases 1.1 to 1.2.4
+change the flow that lays this RTL out, above all its clock trees and hold
+cells. Release 1.3 adds spare cells, and release 1.4 changes one function with
+them in metal alone, through a patch of the RTL on a copy. Release 1.5 changes
+the mesh transmitter so that a link meets its rate at every legal depth,
+freezes the RTL again at ``f7bbb69``, and lays out all four layouts anew.
 
 Each release was signed off by ``make signoff`` in a clean clone with an empty
 HOME, and the sign-off command with its release bars gave SIGNOFF PASS for
 both layouts. To rebuild a release, check out its commit and run
-``make signoff``. From release 1.4 on, ``make signoff`` signs off the 1.4
-layouts, and ``make signoff-1.3`` the layouts of release 1.3. The runs named below are recorded in *Joliet-XP runs*, and
+``make signoff``. From release 1.4 on, ``make signoff`` signs off the
+layouts with the write-strobe change, and ``make signoff-1.3`` the base and
+port ECO without it (the layouts of release 1.3 in that release). The runs named below are recorded in *Joliet-XP runs*, and
 the figures of releases 1.1 to 1.2.4 are compared in section "Figures by
 release" below. The newest release comes first.
 

@@ -888,7 +888,8 @@ the site and row grid with a 2.16 µm margin to the core (190.296 x 126.900 µm,
 from a hand estimate of 47,000 cells, and the smaller netlist moves the die in
 by about 3%.
 
-The RTL is frozen at commit ``ec502b7``, and with it the outline. The limits
+The RTL is frozen at commit ``f7bbb69`` (release 1.5; releases 1.0 to 1.4
+at ``ec502b7``), and the outline with it. The limits
 hold the die to at most 25,538 µm² (194.616 x 131.220 µm is 25,537.5 µm²,
 goal ``die_area_um2``), and both sign-off configurations, base and ECO, are
 judged against it. A later RTL change needs a reason from a report, a review
@@ -1149,10 +1150,14 @@ each extra slot adds 704 flops over the four mesh inputs.
      - 25,950
      - 9,647
      - 4,353 µm²
-   * - depth 5, run r04 (the design as built)
+   * - depth 5, run r04 (releases 1.0 to 1.4)
      - 26,643
      - 10,018
      - 4,590 µm²
+   * - depth 5, run r19 (release 1.5, the design as built)
+     - 26,962
+     - 10,014
+     - 4,605 µm²
 
 With the four-cycle credit loop depth 4 would also carry one flit a cycle.
 ``DEPTH`` stays 5, the depth of the layouts since release 1.0, which is
@@ -1164,7 +1169,10 @@ padded nor cut. Run f48, the record run of release 1.2.4, counted 26,625
 synthesized cells (``synth_cells`` in the sign-off record), and the routed
 base that run f50 signed off has 34,354 cells (*Joliet-XP runs*). The routed
 ECO of run f51 has 34,362 cells. Release 1.3 adds 441 spare cells: its routed
-base has 34,662 cells and its ECO 34,742 (runs f52 and f53). The sizing run s01 was made before the
+base has 34,662 cells and its ECO 34,742 (runs f52 and f53). Release 1.5
+spends the credit pin in its own cycle, with 319 more synthesized cells and
+the four pin registers fewer: its routed base has 34,872 cells and its ECO
+35,060 (runs r19 and e16). The sizing run s01 was made before the
 store's write stage and the registered credit pins, and run p04 before the
 whole-port flush and the last two changes to the AXI front end. The netlist of
 run r02 is 3,269 cells smaller than p04's with the same synthesis script. Run
