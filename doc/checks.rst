@@ -2,7 +2,7 @@
 Joliet-XP own checks
 =====================
 
-Joliet-XP carries 10,014 scan flops in 16 chains (chain 1 holds the 78 flops
+Joliet-XP carries 10,010 scan flops in 16 chains (chain 1 holds the 78 flops
 of ``axi_clk``, the others are on ``clk``), resets every handshake output
 through the reset synchronizers, and is built from ASAP7 cells in RVT and LVT,
 with SLVT cells in the SRAM clock branches and the ``axi_clk`` delay chain.

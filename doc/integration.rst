@@ -10,8 +10,13 @@ you what you need to do that. The ports and their protocols are in
 *Joliet-XP interface*, and how the block works in *Joliet-XP specification*.
 
 Every figure below names the run of *Joliet-XP runs* that measured it. The
-release 1.4 runs are f59 (base), f60 (ECO) and f61 (the ECO's rules against
-the 1.4 base), made by ``make signoff`` on the release commit ``028e839``.
+release 1.5 runs are f69 (base with the write-strobe change), f70 (port ECO
+with it) and f71 (the port ECO's rules between them), made by ``make
+signoff`` on the release commit ``f782cf7``, and f67 and f68 (base and port
+ECO without the change), made by ``make signoff-1.3`` on the same commit;
+their figures are those of the record runs f62 to f66. The release 1.4 runs
+are f59 (base), f60 (ECO) and f61 (the ECO's rules against the 1.4 base), made
+by ``make signoff`` on the release commit ``028e839``.
 Release 1.3 was signed off in runs f57 and f58 by ``make signoff-1.3`` on
 commit ``b79ca2f``, and release 1.2.4 in runs f50 and f51 on commit
 ``706c819``. Release 1.2.3 was signed off in runs f46 and
@@ -237,11 +242,12 @@ them the hold cells and the timing views:
 Hand-off folders
 ================
 
-``make signoff`` builds the layouts of release 1.3 from the RTL, makes the
-metal-only change of release 1.4 on each, signs the 1.4 layouts off and writes
-one hand-off folder for each, ``build/handoff/strobe_base`` and
-``build/handoff/strobe_eco``. ``make signoff-1.3`` signs off the 1.3 layouts
-and writes ``build/handoff/base`` and ``build/handoff/eco``. ``make
+``make signoff`` builds the base and the port ECO from the RTL, makes the
+metal-only write-strobe change on each, signs the layouts with the change off
+and writes one hand-off folder for each, ``build/handoff/strobe_base`` and
+``build/handoff/strobe_eco``. ``make signoff-1.3`` signs off the base and
+port ECO without the change and writes ``build/handoff/base`` and
+``build/handoff/eco``. ``make
 strobe-handoff`` and ``make handoff`` rewrite the folders from a build that
 has already been signed off. Each folder holds:
 
@@ -306,9 +312,10 @@ Which layout to take
 
 Two revisions are built in each release. They have the same logic, clock
 tree, outline and scan chains, and differ only in where device port 1 sits and
-in the mesh budgets they are signed off at. Take release 1.4, which refuses
-writes without all four strobes; a die already built with release 1.3 reaches
-it by remaking the masks that the change list names.
+in the mesh budgets they are signed off at. Take release 1.5 with the
+write-strobe change, which refuses writes without all four strobes. A die
+built with release 1.3 reaches release 1.4 by remaking the masks that its
+change list names, but not release 1.5, whose logic is new.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +324,10 @@ it by remaking the masks that the change list names.
    * - Revision
      - Base
      - ECO
-   * - Folder, release 1.4
+   * - Folder, with the write-strobe change
      - ``build/handoff/strobe_base``
      - ``build/handoff/strobe_eco``
-   * - Folder, release 1.3
+   * - Folder, without it
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - ``dev1_`` pins
@@ -329,12 +336,12 @@ it by remaking the masks that the change list names.
    * - Mesh budgets
      - 425 ps, and 515 ps met as well (own check ``timing-515``)
      - 515 ps
-   * - Sign-off, release 1.4
-     - f59
-     - f60, and f61 against the 1.4 base
-   * - Sign-off, release 1.3
-     - f57
-     - f58
+   * - Sign-off, release 1.5 with the change
+     - f69
+     - f70, and f71 against the base with the change
+   * - Sign-off, release 1.5 without it
+     - f67
+     - f68
 
 Take the base revision until the top-level floorplan is approved. The ECO
 revision serves the revised tile floorplan, which puts the second core above
@@ -379,9 +386,9 @@ block's constraints declare both at their pins with no latency and no skew
 between them, and time the paths between them as ordinary paths, with 28 ps of
 setup and 8 ps of hold uncertainty. Deliver the two rising edges to the pins of
 each stop within the margins below. They are the worst slacks of the paths
-between the two clocks in mode ``func``, as the hand-off read-backs of runs f50
-and f51 timed them, the smaller of the two revisions at each corner. Setup on
-these paths has over 160 ps to spare, so hold binds.
+between the two clocks in mode ``func``, as the hand-off read-backs of runs f69
+and f70 timed them, the smaller of the two revisions at each corner. Setup on
+these paths has over 200 ps to spare, so hold binds.
 
 .. list-table::
    :header-rows: 1
@@ -391,14 +398,14 @@ these paths has over 160 ps to spare, so hold binds.
      - ``axi_clk`` may arrive later than ``clk`` by
      - ``axi_clk`` may arrive earlier than ``clk`` by
    * - SS
-     - 46.5 ps
-     - 48.1 ps
+     - 58.6 ps
+     - 51.5 ps
    * - TT
-     - 18.7 ps
-     - 33.8 ps
+     - 31.4 ps
+     - 41.1 ps
    * - FF
-     - 6.8 ps
-     - 24.6 ps
+     - 13.6 ps
+     - 32.1 ps
 
 These margins come on top of the 8 ps of hold uncertainty that the block
 already allows. Keep the skew between the pins within 8 ps and the margins stay
@@ -406,9 +413,8 @@ unused.
 
 Each pin drives one clock tree. The top balances the 64 stops against the mean
 arrival at each tree's registers, measured from the pin (clock report of run
-f50, *Joliet-XP own checks*, section "Clock report"). Release 1.1's figures
-stand beside them; release 1.2.3's (f46) were within 1.2 ps of these for
-``clk`` and 0.5 ps for ``axi_clk``.
+r19, *Joliet-XP own checks*, section "Clock report"). Release 1.2.4's figures
+(f50) and release 1.1's stand beside them.
 
 .. list-table:: Insertion delay, pin to registers
    :header-rows: 1
@@ -419,24 +425,24 @@ stand beside them; release 1.2.3's (f46) were within 1.2 ps of these for
      - ``axi_clk``, mean (least to most)
      - SRAM clocks, mean
    * - SS
-     - 216.8 ps (205.3 to 225.2); 1.1: 289.1
-     - 212.7 ps (208.0 to 216.5); 1.1: 293.7
-     - 145.3 ps; 1.1: 219.7
+     - 219.4 ps (209.0 to 226.1); 1.2.4: 216.8; 1.1: 289.1
+     - 219.7 ps (216.0 to 222.5); 1.2.4: 212.7; 1.1: 293.7
+     - 145.4 ps; 1.2.4: 145.3; 1.1: 219.7
    * - TT
-     - 159.3 ps (145.6 to 170.1); 1.1: 218.3
-     - 156.2 ps (152.4 to 159.0); 1.1: 211.5
-     - 111.4 ps; 1.1: 173.6
+     - 159.9 ps (148.4 to 168.7); 1.2.4: 159.3; 1.1: 218.3
+     - 160.7 ps (157.7 to 162.7); 1.2.4: 156.2; 1.1: 211.5
+     - 111.8 ps; 1.2.4: 111.4; 1.1: 173.6
    * - FF
-     - 127.3 ps (112.0 to 139.5); 1.1: 178.6
-     - 123.4 ps (119.9 to 125.6); 1.1: 164.3
-     - 93.8 ps; 1.1: 148.8
+     - 127.0 ps (110.9 to 137.9); 1.2.4: 127.3; 1.1: 178.6
+     - 126.4 ps (123.7 to 128.1); 1.2.4: 123.4; 1.1: 164.3
+     - 94.3 ps; 1.2.4: 93.8; 1.1: 148.8
 
 The SRAM clocks run through clock gates on a branch of their own, which starts
 at the pin beside the register tree's roots: one root for the near store and
 one for each row of the far store, with their trunks on M6 and M7. Its cells
 are SLVT, and each row's buffer stands at the row's inner column. They arrive
-55.3 to 86.0 ps ahead of the registers' mean at SS, 32.3 to 62.3 ps at TT and
-18.3 to 48.2 ps at FF (1.2.3: 12.8 ps at least at FF). The top row of each
+56.0 to 89.4 ps ahead of the registers' mean at SS, 31.1 to 63.3 ps at TT and
+16.1 to 47.9 ps at FF (run r19). The top row of each
 store is mirrored, so that its clock pins lie beside their gates. The block
 repairs the macros' hold itself, so nothing is needed from the top. The SRAM
 clocks are not sinks of the tree that the top balances, and the ECO leaves the
@@ -449,9 +455,10 @@ share a branch buffer; and seven roots stand at the pin, each taking a group
 of branches that lie near each other, the far ones fewer. The tree is balanced
 level by level on its global routes, each cell by the latest leaf below it,
 with sizes that draw less the slower they are, so that the clock network
-draws 3.89 mW at TT on the workload (1.2.3: 3.88 mW; 1.2.2: 3.78 mW, before
-the SLVT SRAM branches; 1.2.1: 4.40 mW; 1.1: 3.96 mW). ``make clock-stages``
-splits the mean insertion delay at SS as below (``runs/clock/``):
+draws 3.93 mW at TT on the workload (run r19 with the activity of f62;
+1.2.4: 3.89 mW; 1.2.2: 3.78 mW, before the SLVT SRAM branches; 1.2.1: 4.40
+mW; 1.1: 3.96 mW). ``make clock-stages`` splits the mean insertion delay at
+SS as below (``runs/clock/``):
 
 .. list-table:: Where the ``clk`` insertion delay goes, mean at SS
    :header-rows: 1
@@ -459,42 +466,42 @@ splits the mean insertion delay at SS as below (``runs/clock/``):
 
    * - Part
      - Release 1.1 (f24)
-     - Release 1.2 (f30)
      - Release 1.2.4 (f50)
+     - Release 1.5 (r19)
      - Cells
    * - pin and its wire to the first cell
      - 15.7 ps
-     - 24.7 ps
      - 24.4 ps
-     - the port's driver, two roots (1.1) or nine (1.2)
+     - 23.7 ps
+     - the port's driver and the buffers on the pin, two (1.1) or eleven
+       (1.2.4 on)
    * - cells and wires above the gates
      - 170.8 ps
-     - 116.3 ps
      - 116.4 ps
-     - 3 to 7 buffer levels (1.1); a root and a branch (1.2)
+     - 120.9 ps
+     - 3 to 7 buffer levels (1.1); a root and a branch (1.2 on)
    * - the gate and its input wire
      - 37.1 ps
-     - 38.4 ps
      - 36.4 ps
-     - ``ICGx1`` (1.1); ``ICGx1`` to ``ICGx8DC`` (1.2), with the plain
-       ``ICGx2`` to ``ICGx5`` (1.2.2)
+     - 35.7 ps
+     - ``ICGx1`` (1.1); ``ICGx1`` to ``ICGx8DC``, with the plain ``ICGx2``
+       to ``ICGx5`` (1.2.2 on)
    * - below the gates, to the registers
      - 65.7 ps
-     - 36.4 ps
      - 39.7 ps
-     - a root and one or two leaf levels (1.1); one leaf (1.2)
+     - 39.0 ps
+     - a root and one or two leaf levels (1.1); one leaf (1.2 on)
    * - total, pin to registers
      - 289.1 ps
-     - 215.7 ps
      - 216.8 ps
+     - 219.4 ps
      -
 
-All but 484 registers are behind a clock gate; those have a level buffer in
-the gates' place. The pins load the top's clock net with 13.88 fF (``clk``)
-and 0.71 fF (``axi_clk``) at SS, 14.72 and 0.74 fF at TT, and 16.00 and
-0.79 fF at FF (the base's timing models of run f50); release 1.2.3 loaded
-13.49 and 0.71 fF at SS, release 1.2.2 13.56 and 0.71 fF, release 1.2.1 14.18 and 0.73 fF, and release 1.1
-7.50 and 5.76 fF. The ``clk`` pin drives eleven buffers in a row beside it,
+All but 480 registers are behind a clock gate; those have a level buffer in
+the gates' place. The pins load the top's clock net with 13.42 fF (``clk``)
+and 0.69 fF (``axi_clk``) at SS, 14.20 and 0.71 fF at TT, and 15.38 and
+0.76 fF at FF (the timing models of run f69); release 1.2.4 loaded 13.88 and
+0.71 fF at SS, and release 1.1 7.50 and 5.76 fF. The ``clk`` pin drives eleven buffers in a row beside it,
 the tree's seven roots and the four SRAM roots, and the ``axi_clk`` pin one delay
 buffer.
 
@@ -564,8 +571,8 @@ Scan
 
 Scan is full mux-D scan on 16 chains, with ``scan_en`` high in shift. Shift
 runs at 100 MHz on both ``clk`` and ``axi_clk`` with rising edges aligned
-(mode ``shift``). Chain 1 holds the 78 ``axi_clk`` flops. Chains 0 and 2 to 6
-hold 663 ``clk`` flops each and chains 7 to 15 hold 662, 10,014 flops in all.
+(mode ``shift``). Chain 1 holds the 78 ``axi_clk`` flops. Chains 0 and 2
+hold 663 ``clk`` flops each and chains 3 to 15 hold 662, 10,010 flops in all.
 Every stage passes its scan input on inverted, so a chain of odd length
 returns the bit shifted in at ``scan_in`` inverted at ``scan_out``. The order of
 each chain, flop by flop, is in ``joliet_xp_scan.txt``, traced through the
@@ -586,16 +593,17 @@ block. Connect the top's bumps or its M9 grid to them. M8 and M9 carry no
 signals inside the block.
 
 The supply is 0.7 V at TT. Under the testbench's sustained workload the block
-draws 112.2 mW at TT, 89.0 mW of it in the 18 SRAMs and 3.89 mW in the clock
-network (run f50), and the ECO revision 112.4 mW (run f51); release 1.2.3
-drew 112.2 mW, 3.88 mW of it in the clock network, release 1.2.2 112.1 mW
-and 3.78 mW, release 1.2.1 112.6 mW and 4.40 mW, and release 1.1 112.3 mW
-and 3.96 mW. Its own static drop, fed from its pins, is 1.14% of the supply
-on VDD (8.0 mV) and 1.15% on VSS (8.1 mV) (run f50), at the row buffer of
-the far store's middle row, which stands in the gap between two rows of
-macros (1.2.3: 1.17%). The 3% limit
-covers the whole path from the bump, and the block's drop and the top's drop
-add, so the top's grid has the remaining 1.8% to the block's pins.
+draws 112.2 mW at TT, 3.93 mW of it in the clock network (runs f62 and r19),
+and the ECO revision 112.3 mW (run f63). Release 1.2.4 drew 112.2 mW, 89.0 mW
+of it in the 18 SRAMs and 3.89 mW in the clock network (run f50), release
+1.2.3 112.2 mW and 3.88 mW, release 1.2.2 112.1 mW and 3.78 mW, release
+1.2.1 112.6 mW and 4.40 mW, and release 1.1 112.3 mW and 3.96 mW. Its own
+static drop, fed from its pins, is 0.95% of the supply on VDD (6.6 mV) and
+1.14% on VSS (8.0 mV) (run f62), at an inverter at (150.3, 95.6) µm on the
+inner edge of the east store (1.2.4: 1.14% and 1.15%, at the row buffer of
+the far store's middle row). The 3% limit covers the whole path from the
+bump, and the block's drop and the top's drop add, so the top's grid has the
+remaining 1.8% to the block's pins.
 
 The SRAM figures rest on a timing and power view of the macro that is typical
 only, with a 3 mW allowance per macro from the limits, so they are estimates.

@@ -711,7 +711,8 @@ Such a write never reaches the ``clk`` domain, so it has no cycle F, and
 ``cfg_bvalid`` rises with SLVERR at the ``axi_clk`` edge that takes the last of
 AW and W, one edge earlier than for a write that is taken. A refused write
 therefore takes at least three ``axi_clk`` cycles, as does a write whose halves
-are taken across a core reset. The layouts of release 1.3 ignore
+are taken across a core reset. The layouts without the write-strobe change
+(release 1.3, and the base and port ECO of release 1.5 before it) ignore
 ``cfg_wstrb`` and write the whole word whatever the strobes. The ``prot``
 signals are ignored by both. The write address and data may arrive in either
 order or together. An address with no register returns SLVERR on a read and on a write,

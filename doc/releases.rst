@@ -25,6 +25,106 @@ the figures of releases 1.1 to 1.2.4 are compared in section "Figures by
 release" below. The newest release comes first.
 
 
+Release 1.5
+===========
+
+Release 1.5 is commit ``f782cf7``, signed off by ``make signoff`` in runs
+f69 (base with the write-strobe change, m04), f70 (port ECO with it, m05) and
+f71 (the port ECO's rules between them), and by ``make signoff-1.3`` in runs
+f67 (base r19) and f68 (port ECO e16), with the figures that the record runs
+f62 to f66 wrote. It changes the
+transmitter of each mesh output: a credit on ``tx_credit`` is spent by a
+grant in the cycle it arrives, so the credit loop is four cycles and a link
+carries ``min(1, L/4)`` flits a cycle with ``L`` credits, three per four
+cycles at ``DEPTH`` 3 as the requirements ask, where the registered pin of
+releases 1.0 to 1.4 gave 0.60 (run d02). The pin enters every grant, count
+and input update last (*Joliet-XP specification*, section "Credit loop";
+*Joliet-XP design review*, rows R10 and C1 to C5). Because this is a change of
+logic after RTL freeze, neither the port ECO nor a metal-only change can carry
+it: the RTL is frozen again at ``f7bbb69``, and the base, the port ECO and the
+write-strobe change on each are laid out and signed off anew.
+
+The flow changed in two places, both in the ``clk`` and ``axi_clk`` trees
+(runs r17, r18, t70). The ``axi_clk`` delay buffers are trimmed cell by cell
+to meet the ``clk`` mean, and the balance target is the latest gate's mean
+with no room above it. The own checks now read each layout's routed netlist
+for the SLVT share and the scan shift, and the utilization check the final
+database. The bench runs at ``DEPTH`` 3 as well (``make bench-depth3``, in
+CI), and its workload holds each mesh link to the required rate.
+
+.. list-table:: Release 1.4 and release 1.5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.4 (f59, f60)
+     - 1.5 (f62, f63)
+   * - Mesh link at ``DEPTH`` 3, 4 and 5 (reset credit limit)
+     - 0.60 (run d02), 0.80 and 1.0 flits a cycle (``min(1, L/5)``)
+     - 0.750 (``make bench-depth3``), 1.0 (link model) and 1.000
+       (``make bench``)
+   * - Synthesized cells (``synth_cells``), flops
+     - 26,625, 10,018
+     - 26,944, 10,014
+   * - Routed cells, base and ECO
+     - 34,662, 34,742
+     - 34,872, 35,060
+   * - Standard-cell area, base and ECO
+     - 6,098.0, 6,104.6 µm²
+     - 6,106.9, 6,123.0 µm²
+   * - Setup at SS, base at 425 ps and ECO at 515 ps
+     - +85.0 ps, +33.3 ps
+     - +90.8 ps, +15.7 ps
+   * - Setup of the base at 515 ps (``timing-515``)
+     - +17.8 ps
+     - +16.5 ps
+   * - Hold at SS and FF, base and ECO
+     - +12.8 and +6.0 ps, +14.5 and +6.1 ps
+     - +14.8 and +6.1 ps, +14.1 and +6.0 ps
+   * - ``clk`` insertion at SS, least to most, spread
+     - 216.6 ps, 204.9 to 224.0, 19.1 ps
+     - 219.4 ps, 209.0 to 226.1, 17.1 ps
+   * - ``clk`` insertion at FF, least to most, spread
+     - 126.5 ps, 110.8 to 138.9, 28.1 ps
+     - 127.0 ps, 110.9 to 137.9, 27.0 ps
+   * - ``axi_clk`` mean from the ``clk`` mean at SS
+     - 2.6 ps
+     - 0.3 ps
+   * - Clock network power at TT, routed and at the tree stage
+     - 3.863 and 3.956 mW
+     - 3.927 and 4.030 mW
+   * - Clock buffers, gates, wire (routed)
+     - 481 (120.7 µm²), 135 (73.6 µm²), 24,190 µm
+     - 481 (121.4 µm²), 135 (79.0 µm²), 23,856 µm
+   * - HB hold cells, base and ECO
+     - 1,848, 1,822
+     - 1,761, 1,679
+   * - Port ECO changes (ECO check on the final DEFs)
+     - 507 (1.38%)
+     - 613 (1.66%)
+   * - SLVT cells (routed netlists)
+     - not measured there
+     - 46 in each layout (0.13%)
+   * - Metal-only change: neighbours moved aside, wire added
+     - 1 and 2, 249 and 251 µm
+     - none, 244 and 242 µm
+   * - Power at TT on the workload, base
+     - 112.14 mW
+     - 112.16 mW
+   * - Static IR drop, VDD and VSS
+     - 1.04%, 0.96%
+     - 0.95%, 1.14%
+
+Every release 1.2 target still holds: the ``clk`` mean is below 220 ps at SS
+with a spread within 20 ps, the routed clock network draws less than 1.1's
+3.96 mW, the hold cells are fewer than 1.1's 1,923 and 1,888, and the port
+ECO changes 1.66% of the cells with the clock tree and logic frozen. The
+port ECO's setup at 515 ps fell from +33.3 to +15.7 ps; its worst paths are
+flit inputs into the north input's slots through a hold cell at the pin, not
+the credit pins. The write-strobe change used the same six spares of
+``grid1_0`` in both layouts.
+
+
 Release 1.4
 ===========
 
@@ -340,7 +440,8 @@ release 1.0".
 Figures by release
 ==================
 
-The tables give the figures of each release from 1.1 on, from its release
+The tables give the figures of each release from 1.1 to 1.2.4 (later
+releases compare with the one before in their own sections), from its release
 sign-off runs and from ``make clock-stages``, ``make clock-power`` and
 ``make hold-report`` on the same layouts (``runs/clock/`` and
 ``runs/hold/``). The ECO has the clock trees of its base.

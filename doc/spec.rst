@@ -1374,9 +1374,10 @@ Write-strobe ECO
 Release 1.4 refuses a configuration write without all four strobes, as
 *Joliet-XP interface*, section "Access rules", gives. It is a change of
 function after RTL freeze, so it is made in metal alone on both routed
-layouts of release 1.3, the base and the port ECO, from the spare cells.
-``rtl/`` and ``tb/`` stay as release 1.3 has them, so that make rebuilds the
-1.3 layouts. The change to the RTL, the reference model and the testbench is a
+layouts without it, the base and the port ECO, from the spare cells: on the
+layouts of release 1.3 in release 1.4, and on those of release 1.5 since.
+``rtl/`` and ``tb/`` do not carry it, so that make rebuilds those layouts.
+The change to the RTL, the reference model and the testbench is a
 pair of patches in ``eco/``, which ``make strobe-source`` applies to a copy in
 ``build/strobe/``. The copy has its own synthesis (the reference for
 equivalence), its own bench runs and its own sign-off configurations.
@@ -1449,16 +1450,17 @@ rerouted, the wire added by layer and the layers whose shapes differ, which
 are the masks that the revision remakes. Both layouts must use the same
 spares by name.
 
-The 1.4 layouts have three sign-off configurations. ``joliet_xp_strobe`` and
-``joliet_xp_strobe_eco`` sign off the 1.4 base and the 1.4 port ECO, each with
-a ``[frozen]`` table that starts from its own 1.3 layout and keeps
+The layouts with the change have three sign-off configurations.
+``joliet_xp_strobe`` and ``joliet_xp_strobe_eco`` sign off the base and the
+port ECO with the change, each with a ``[frozen]`` table that starts from its
+own layout without it and keeps
 ``base_layers`` (the same cells in the same places, fill too), the clock tree,
 the ports, the pins, the pin order and the outline. Their equivalence check
 compares the layout with the synthesis of the patched copy, and their RTL
-check with the patched RTL. ``joliet_xp_strobe_port`` judges the 1.4 port ECO
-against the 1.4 base by the port ECO's own rules (no logic change, the clock
-tree, the pins and pin order), and ``make eco-checks`` on the 1.4 pair counts
-its changed cells.
+check with the patched RTL. ``joliet_xp_strobe_port`` judges the port ECO
+with the change against the base with it by the port ECO's own rules (no
+logic change, the clock tree, the pins and pin order), and ``make
+strobe-eco-checks`` on that pair counts its changed cells.
 
 
 Protocol models
