@@ -219,6 +219,31 @@ bench:
 bench-depth3:
 	BENCH_DEPTH=3 bash tb/run_bench.sh
 
+# Run the bench from non-zero start states, in build/tb_start
+# Every register, memory and uninitialised variable starts at one, then at
+# random values from two seeds, so only the reset sets what the runs see.
+BENCH_STARTS ?= ones random:1 random:2
+
+.PHONY: bench-start bench-start-wrong
+bench-start:
+	BENCH_START="$(BENCH_STARTS)" bash tb/run_bench.sh
+
+# Show those runs failing on a lost reset that the bench from zero passes
+# The patch takes the AXI front end's request register out of its reset.
+START_WRONG := $(BUILD)/bench_start_wrong
+START_WRONG_PATCH := tests/cases/lost_reset_axi_request.patch
+
+bench-start-wrong:
+	@rm -rf $(START_WRONG) && mkdir -p $(START_WRONG) && cp -r rtl tb model $(START_WRONG)/
+	@patch -p1 --forward --no-backup-if-mismatch -d $(START_WRONG) < $(START_WRONG_PATCH) \
+		|| { echo "bench-start-wrong: $(START_WRONG_PATCH) does not apply"; echo "bench-start-wrong: FAIL"; exit 1; }
+	@echo "bench-start-wrong: the RTL with $(START_WRONG_PATCH), from ones"
+	@set -o pipefail; if BENCH_START=ones bash $(START_WRONG)/tb/run_bench.sh | tee $(START_WRONG)/check.log; then \
+		echo "bench-start-wrong: every run passed a lost reset"; echo "bench-start-wrong: FAIL"; exit 1; fi
+	@grep -q '^FAIL .*AXI .* not taken' $(START_WRONG)/check.log \
+		|| { echo "bench-start-wrong: no run failed on the AXI port"; echo "bench-start-wrong: FAIL"; exit 1; }
+	@echo "bench-start-wrong: PASS, $$(grep -c '^FAIL' $(START_WRONG)/check.log) runs failed, the AXI port stopped taking transfers"
+
 # Sign-off of the sources, the bench and its mutants
 signoff-sources:
 	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/sources

@@ -38,6 +38,14 @@ step perf-model python3 model/perf_model.py
 
 step bench-depth3 make bench-depth3
 
+# The bench from ones and random starts, and its failure on a lost reset
+step bench-start make bench-start
+step bench-start-wrong make bench-start-wrong
+
+# Control outputs and the AXI port after a reset from X, and the check's failures
+step x-check make x-check
+step x-check-wrong make x-check-wrong
+
 # Flow through global placement, with its own checks, then detailed placement
 step flow make ci-flow
 step place make place-ci
