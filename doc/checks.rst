@@ -8,7 +8,7 @@ through the reset synchronizers, and is built from ASAP7 cells in RVT and LVT,
 with SLVT cells in the SRAM clock branches and the ``axi_clk`` delay chain.
 The checks below cover what the sign-off does not measure: that each chain
 shifts end to end on the routed netlist, that no control output is unknown
-after reset, how many cells are SLVT, the utilization of the placed and
+after reset and that the AXI port then answers, how many cells are SLVT, the utilization of the placed and
 routed block, the clock trees of each register group and of the macros, and
 routed timing at the mesh budget of the ECO, for the ECO its pin order and
 the share of cells it changed, for the hand-off folders that each SDC
@@ -34,7 +34,8 @@ input and passes only if the check fails there for the expected reason.
      - every chain shifts its pattern at the length and parity of the report
    * - ``x-check``
      - the RTL of ``design.json`` and ``model/*.v``
-     - no control output is X or Z in any cycle after reset
+     - no control output is X or Z in any cycle after reset, and the AXI
+       port takes and answers its write and read with OKAY and known data
    * - ``slvt``
      - ``build/flow/final.v``, the routed netlist that is handed over
      - SLVT cells are at most 32% of the standard cells
@@ -173,10 +174,23 @@ the first unknown value of each output and the number of cycles in which it was
 unknown. The data outputs that still hold X bits at the end are listed for
 information and never fail the check.
 
+A register that the reset leaves out can also stop the block with every
+output still 0 or 1. The check therefore also fails unless the AXI port takes
+the write (address and data each within 16 cycles of ``axi_clk``), answers it
+within 16 cycles with ``cfg_bresp`` OKAY, takes the read and answers it with
+``cfg_rresp`` OKAY and no X or Z bit in ``cfg_rdata``. The testbench prints
+``N of 2 AXI transfers taken and answered with OKAY``, and a log without that
+line fails. The value read is printed and not judged.
+
 ``make x-check-wrong`` copies the RTL into ``build/checks/x_check_wrong/`` and
 applies ``tests/cases/x_check_no_reset.patch``, which takes the reset off the
-write response valid of the AXI front end. The target passes only if the check
-fails and names ``cfg_bvalid``.
+write response valid of the AXI front end. That part passes only if the check
+fails and names ``cfg_bvalid``. It then applies
+``tests/cases/lost_reset_axi_request.patch`` to another copy, which takes the
+reset off the front end's ``request`` register. In four states ``request``
+stays X from the start, so the configuration registers' acknowledge is X and
+no transfer starts, while every control output stays 0 or 1. That part passes
+only if the check fails with neither transfer taken.
 
 
 SLVT share

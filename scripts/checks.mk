@@ -47,7 +47,12 @@ x-check-wrong:
 		echo "x-check-wrong: the check passed an unreset cfg_bvalid"; echo "x-check-wrong: FAIL"; exit 1; fi
 	@grep -q '^x check: control cfg_bvalid unknown' $(CHECKS)/x_check_wrong.log \
 		|| { echo "x-check-wrong: cfg_bvalid was not found unknown"; echo "x-check-wrong: FAIL"; exit 1; }
-	@echo "x-check-wrong: PASS, the check failed on cfg_bvalid"
+	@if $(call x_check,$(CHECKS)/x_check_wrong_request,--patch tests/cases/lost_reset_axi_request.patch) \
+		> $(CHECKS)/x_check_wrong_request.log; then \
+		echo "x-check-wrong: the check passed an unreset AXI request"; echo "x-check-wrong: FAIL"; exit 1; fi
+	@grep -q '^x-check: 2 of 2 AXI transfers were not taken' $(CHECKS)/x_check_wrong_request.log \
+		|| { echo "x-check-wrong: the unreset AXI request did not stop the port"; echo "x-check-wrong: FAIL"; exit 1; }
+	@echo "x-check-wrong: PASS, the check failed on cfg_bvalid, and on an unreset AXI request that left no transfer taken"
 
 # SLVT share of the standard cells, on the routed netlist that is handed over
 SLVT_NETLIST ?= $(FINAL_NETLIST)

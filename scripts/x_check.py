@@ -69,6 +69,7 @@ def main():
     log_path = work / "x_check.log"
     print(f"x-check: simulating, log in {log_path}")
     unknown_controls = None
+    transfers = None
     checked = 0
     data_unknown = []
     with open(log_path, "w") as log:
@@ -80,6 +81,9 @@ def main():
             found = re.match(r"x check: (\d+) cycles checked", line)
             if found:
                 checked = int(found.group(1))
+            found = re.match(r"x check: (\d+) of (\d+) AXI transfers taken and answered with OKAY", line)
+            if found:
+                transfers = (int(found.group(1)), int(found.group(2)))
             found = re.match(r"x check: (\d+) control outputs unknown after reset", line)
             if found:
                 unknown_controls = int(found.group(1))
@@ -90,18 +94,26 @@ def main():
     if status != 0:
         print("".join(log_path.read_text().splitlines(keepends=True)[-20:]).rstrip())
         fail(f"the simulator exited with {status}, see {log_path}")
-    if unknown_controls is None or checked == 0:
+    if unknown_controls is None or transfers is None or checked == 0:
         fail(f"the testbench did not finish, see {log_path}")
 
     # Data outputs are reported only
     print(f"x-check: data outputs with X bits at the end: {', '.join(data_unknown) or 'none'}")
 
     seconds = time.time() - start
+    failed = False
     if unknown_controls:
         print(f"x-check: {unknown_controls} control outputs went X or Z after reset ({seconds:.0f} s)")
+        failed = True
+    if transfers[0] != transfers[1]:
+        print(f"x-check: {transfers[1] - transfers[0]} of {transfers[1]} AXI transfers were not taken, "
+              f"not answered or not answered with OKAY and known data after reset")
+        failed = True
+    if failed:
         print("x-check: FAIL")
         sys.exit(1)
-    print(f"x-check: every control output was 0 or 1 in all {checked} cycles after reset ({seconds:.0f} s)")
+    print(f"x-check: every control output was 0 or 1 in all {checked} cycles after reset, and the AXI port "
+          f"took and answered all {transfers[1]} transfers with OKAY ({seconds:.0f} s)")
     print("x-check: PASS")
 
 

@@ -176,35 +176,89 @@ module x_check_tb;
   endtask
 
   // Write one register and read another on the AXI port
-  // Address and data are known only while their valid is high.
+  // Address and data are known only while their valid is high. Each transfer
+  // must be taken and answered with OKAY, the read with known data: a control
+  // register that the reset leaves out can stop the port with every output
+  // still 0 or 1.
+  int write_answers = 0;
+  int read_answers = 0;
+  int transfers_done = 0;
+  logic [1:0] last_bresp;
+  logic [1:0] last_rresp;
+  logic [31:0] last_rdata;
+
+  always @(posedge axi_clk) begin
+    if (cfg_bvalid === 1'b1 && cfg_bready === 1'b1) begin
+      write_answers++;
+      last_bresp = cfg_bresp;
+    end
+    if (cfg_rvalid === 1'b1 && cfg_rready === 1'b1) begin
+      read_answers++;
+      last_rresp = cfg_rresp;
+      last_rdata = cfg_rdata;
+    end
+  end
+
   task automatic axi_write(logic [11:0] address, logic [31:0] value);
+    int answers;
+    answers = write_answers;
     @(negedge axi_clk);
     {cfg_awvalid, cfg_awaddr, cfg_awprot} = {1'b1, address, 3'b000};
     {cfg_wvalid, cfg_wdata, cfg_wstrb} = {1'b1, value, 4'hf};
     for (int wait_cycle = 0; wait_cycle < 16 && (cfg_awvalid || cfg_wvalid); wait_cycle++) begin
       @(posedge axi_clk);
-      if (cfg_awready)
+      if (cfg_awready === 1'b1)
         cfg_awvalid <= 1'b0;
-      if (cfg_wready)
+      if (cfg_wready === 1'b1)
         cfg_wvalid <= 1'b0;
     end
-    {cfg_awvalid, cfg_wvalid} = '0;
+    @(negedge axi_clk);
+    if (cfg_awvalid || cfg_wvalid) begin
+      $display("x check: write to %h not taken in 16 cycles (address %0s, data %0s)", address,
+               cfg_awvalid ? "waiting" : "taken", cfg_wvalid ? "waiting" : "taken");
+      {cfg_awvalid, cfg_wvalid} = '0;
+      return;
+    end
     {cfg_awaddr, cfg_awprot, cfg_wdata, cfg_wstrb} = 'x;
-    $display("x check: wrote %h to %h", value, address);
+    for (int wait_cycle = 0; wait_cycle < 16 && write_answers == answers; wait_cycle++)
+      @(posedge axi_clk);
+    if (write_answers == answers)
+      $display("x check: write to %h not answered in 16 cycles", address);
+    else if (last_bresp !== 2'b00)
+      $display("x check: write to %h answered with %b", address, last_bresp);
+    else begin
+      transfers_done++;
+      $display("x check: wrote %h to %h", value, address);
+    end
   endtask
 
   task automatic axi_read(logic [11:0] address);
+    int answers;
+    answers = read_answers;
     @(negedge axi_clk);
     {cfg_arvalid, cfg_araddr, cfg_arprot} = {1'b1, address, 3'b000};
     for (int wait_cycle = 0; wait_cycle < 16 && cfg_arvalid; wait_cycle++) begin
       @(posedge axi_clk);
-      if (cfg_arready)
+      if (cfg_arready === 1'b1)
         cfg_arvalid <= 1'b0;
     end
-    cfg_arvalid = 1'b0;
+    @(negedge axi_clk);
+    if (cfg_arvalid) begin
+      $display("x check: read of %h not taken in 16 cycles", address);
+      cfg_arvalid = 1'b0;
+      return;
+    end
     {cfg_araddr, cfg_arprot} = 'x;
-    repeat (8) @(posedge axi_clk);
-    $display("x check: read %h from %h", cfg_rdata, address);
+    for (int wait_cycle = 0; wait_cycle < 16 && read_answers == answers; wait_cycle++)
+      @(posedge axi_clk);
+    if (read_answers == answers)
+      $display("x check: read of %h not answered in 16 cycles", address);
+    else if (last_rresp !== 2'b00 || $isunknown(last_rdata))
+      $display("x check: read of %h answered with %b, data %h", address, last_rresp, last_rdata);
+    else begin
+      transfers_done++;
+      $display("x check: read %h from %h", last_rdata, address);
+    end
   endtask
 
   // Enable the links, then read the status
@@ -256,6 +310,7 @@ module x_check_tb;
     foreach (unknown_count[name])
       $display("x check: control %s unknown in %0d of %0d cycles", name, unknown_count[name], RUN_CYCLES);
     report_data();
+    $display("x check: %0d of 2 AXI transfers taken and answered with OKAY", transfers_done);
     $display("x check: %0d control outputs unknown after reset", unknown_count.num());
     $finish;
   end
