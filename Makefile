@@ -244,6 +244,12 @@ bench-start-wrong:
 		|| { echo "bench-start-wrong: no run failed on the AXI port"; echo "bench-start-wrong: FAIL"; exit 1; }
 	@echo "bench-start-wrong: PASS, $$(grep -c '^FAIL' $(START_WRONG)/check.log) runs failed, the AXI port stopped taking transfers"
 
+# Take each reset assignment of the RTL out in turn and run the bench from
+# each start, outside CI (about 8 minutes)
+.PHONY: lost-reset-probe
+lost-reset-probe:
+	python3 scripts/lost_reset_probe.py --work $(BUILD)/lost_reset_probe --jobs 3
+
 # Sign-off of the sources, the bench and its mutants
 signoff-sources:
 	$(SIGNOFF) run signoff/joliet_xp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/sources
