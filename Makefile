@@ -245,7 +245,7 @@ bench-start-wrong:
 	@echo "bench-start-wrong: PASS, $$(grep -c '^FAIL' $(START_WRONG)/check.log) runs failed, the AXI port stopped taking transfers"
 
 # Take each reset assignment of the RTL out in turn and run the bench from
-# each start, outside CI (about 8 minutes)
+# each start, outside CI (about 6 minutes)
 .PHONY: lost-reset-probe
 lost-reset-probe:
 	python3 scripts/lost_reset_probe.py --work $(BUILD)/lost_reset_probe --jobs 3

@@ -44,7 +44,33 @@ whose layouts are those of the release. The clock, hold and
 hand-off reports are in `runs/clock/`, `runs/hold/` and `runs/handoff/`, and
 the change lists of the metal-only change in `runs/metal/`.
 
+After release 1.5 the tests were extended, with no change to the RTL, the
+constraints or the layouts. The bench now also runs from non-zero start
+states (`make bench-start`: every register, memory and uninitialised variable
+at one, then random from seeds 1 and 2, 36 runs, all passing), and the reset
+X-check requires the AXI port to take and answer a write and a read. Both are
+in CI, each with a `-wrong` target that applies
+`tests/cases/lost_reset_axi_request.patch`, the reset taken off the AXI front
+end's `request` register, which every CI test passed on `dc800be` because the
+bench's registers started at zero as that reset sets them. From ones the
+register holds the configuration registers' acknowledge high and the port
+takes no transfer: all 12 runs fail (run d03, commit `3d6d0dd`). `.ci/run` on
+a clean clone of `93304ff` with an empty HOME passed 13 of 13 steps.
+
 Open items:
+
+* Taking each of the 41 reset assignments out alone (`make lost-reset-probe`,
+  run d04, commit `93304ff`), 19 make the bench fail from zero, 3 more only
+  from the other starts (`request` among them), and 19 from none. Read from
+  the RTL, 16 of those 19 cannot reach an output because the register is
+  rewritten before it is read. Three can, and no test shows them yet: without
+  their resets `flushed_count` (store 0's bitmap) and `chunk_dropped` (store
+  0) keep their start value through a reset that begins before any clock edge
+  runs normally, and `FLUSH_DEV0` and `DROP_DEV0` then read twice that value
+  (seen with the bench's config run from random seeds 9 and 18, which the
+  start list of `bench-start` does not hold); without its reset `response`
+  shows its start value on `cfg_bresp` and `cfg_rresp` while `cfg_bvalid` and
+  `cfg_rvalid` are low.
 
 * The bench's model judges a device link's state when a chunk is on the rx
   pins, where the RTL judges it, as specified, three or more cycles later at
@@ -121,6 +147,8 @@ names the ECO.
 | `make ci` | the landing checks, the test command that `.ci/run` calls |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make bench-depth3` | the same runs with the block built at `DEPTH` 3, where a mesh link must carry 0.75 flits a cycle |
+| `make bench-start`, `make bench-start-wrong` | the same runs from ones and two random start states, and their failure on a lost reset |
+| `make lost-reset-probe` | each reset assignment taken out in turn, with the starts from which the bench fails, outside CI (about 6 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan, placement and placed timing at 425 and 515 ps |
 | `make layout views` | the rest of the flow: clock tree, routing, fill, final database, DEF, netlist, parasitics, GDS and timing views |
 | `make eco` | the late ECO on the routed base, with its own final database, GDS and views in `build/eco/` |
